@@ -1,0 +1,32 @@
+{
+  "top": "abacus_wss",
+  "files": [
+    "rtl/wss_pkg.sv",
+    "rtl/wss_clock_gate.sv",
+    "rtl/wss_reset_sync.sv",
+    "rtl/wss_sram_256x64.sv",
+    "rtl/wss_rf_128x64.sv",
+    "rtl/wss_submit.sv",
+    "rtl/wss_pool.sv",
+    "rtl/wss_steal.sv",
+    "rtl/wss_xbar.sv",
+    "rtl/wss_dep.sv",
+    "rtl/wss_csr.sv",
+    "rtl/abacus_wss.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "clk_cfg", "period_ns": 2.352, "target_ns": 2.352}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/wss_ref_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_pool_ops_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
