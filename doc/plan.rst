@@ -1,6 +1,222 @@
 Abacus-WSS plan
 ===============
 
+Abacus-WSS is the work-stealing job scheduler of one accelerator complex of the
+DPU.
+It takes job segments from the host queue manager, keeps them in eight deques,
+one for each engine pool, lets idle pools steal from loaded ones, releases
+dependent stages when their counts of predecessors reach zero, and hands jobs to
+the eight engine clusters.
+It is one flat hardened block, ``abacus_wss``, on the ASAP7 kit, with about
+50,000 standard cells and ten SRAM macros.
+The ports, formats and registers are specified in doc/interface.rst.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Count
+     - Content
+   * - wss_submit
+     - 1
+     - Two-entry input buffer, lane decode and error checks, room check, a two-entry push queue for each pool, set-ups toward the dependency unit
+   * - wss_pool
+     - 8
+     - Push arbiter, deque pointers and count, head cache, SRAM port scheduler, four-entry dispatch queue, reservation
+   * - wss_steal
+     - 1
+     - Snapshot of the counts, victim choice for each thief, round-robin arbiter for each victim, burst counters and allowances
+   * - wss_xbar
+     - 1
+     - Source register at each victim, destination register at each thief, 8 x 8 crossbar of 64 bits
+   * - wss_dep
+     - 1
+     - Completion input buffers at the north edge, one read-modify-write pipeline for each bank with forwarding, release queue, word clear
+   * - wss_csr
+     - 1
+     - AXI4-Lite slave and configuration in clk_cfg, event counters and their frozen copy in clk_core, command toggle
+   * - wss_sram_256x64, wss_rf_128x64
+     - 8, 2
+     - Wrappers of fakeram_256x64 (deque ring) and fakeregfile_128x64 (counter bank)
+   * - wss_clock_gate, wss_reset_sync
+     -
+     - Wrappers of the ICG cell and of the two-flop reset synchronizer
+
+The kit's behavioural models of the two macros cannot be used.
+The fakeram_256x64 model ORs each write into the old word, and the
+fakeregfile_128x64 model has the ports of a single-port memory.
+The project's own models (macros/) are written from the LEF and Liberty pins.
+They write plainly, and their read data is unknown after a cycle without a read,
+so the RTL never relies on held read data.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - clk_core
+     - 1.176 ns (850 MHz)
+     - All scheduling logic and the ten macros
+   * - clk_cfg
+     - 2.352 ns (425 MHz)
+     - AXI4-Lite slave and configuration registers
+
+clk_cfg is an edge-aligned half-rate clock from the chip's clock unit.
+The two clocks are timed as synchronous in one SDC, with no clock groups.
+A path between them is timed over one clk_core period in either direction,
+which is the closest pair of edges, so no exception is needed.
+The two trees are balanced to each other at the control registers.
+Configuration values cross as levels.
+The event counters stay in clk_core and are read by clk_cfg from a copy frozen
+when the read is taken.
+CLEAR_COUNTERS crosses as a toggle and is detected by its edge in clk_core.
+
+Each reset passes a two-flop synchronizer in its own domain.
+Every flop behind a synchronizer uses a synchronous reset, because no ASAP7
+scan flop has an asynchronous one.
+Each synchronized reset is also carried into the other domain through one flop.
+While either reset is active, the clk_core side copies the command toggle and
+does not detect an edge, so a reset of one domain neither repeats nor invents a
+command.
+
+The minimum reset lengths of doc/interface.rst follow from this chain.
+A reset asserted for n cycles of its own clock stays asserted for n cycles at
+the synchronizer output.
+The other domain samples it with one flop, and clk_cfg samples at every second
+clk_core edge, so a core reset must last at least two clk_core cycles to be
+seen in clk_cfg, and a cfg reset one clk_cfg cycle to be seen in clk_core.
+The synchronous resets clear every pipeline in one cycle.
+The minimum lengths of 8 clk_core cycles and 4 clk_cfg cycles leave a factor of
+two over these figures.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - Case analysis
+     - Clocks
+   * - func
+     - constraints/func.sdc
+     - scan_en = 0, test_mode = 0
+     - as above
+   * - shift
+     - constraints/shift.sdc
+     - scan_en = 1, test_mode = 1
+     - both clocks at 10 ns
+
+Scan is full.
+There are 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), none of them mixing
+clock domains, the longest within 10% of the mean of its domain, stitched by
+location after global placement.
+Clock gates are ICG cells behind wss_clock_gate with their SE pin on
+``scan_en``.
+In test mode the reset synchronizers are bypassed, so that the scan patterns
+control the resets.
+
+Main sizes
+----------
+
+Dispatch queue
+~~~~~~~~~~~~~~
+
+A ring pop is issued in cycle n, the SRAM takes the address at edge n+1 and
+returns the word in cycle n+1, and the word is written into the dispatch queue
+at edge n+2.
+It is on the port in cycle n+2 and is transferred at edge n+3 at the earliest,
+which frees its entry for a pop issued in cycle n+3.
+The round trip is therefore three cycles, and one pop a cycle needs three
+entries that are free or in flight.
+Ring pops are issued against free entries, counting reads in flight.
+The fourth entry absorbs the cycle of the registered ``disp_ready``, so a pool
+dispatches one job a cycle with ``disp_ready`` held high (review finding R1).
+
+Head cache
+~~~~~~~~~~
+
+A refill takes two cycles from issue to the cache write, and it takes every free
+SRAM cycle, winning the port in every cycle in which the pool serves a steal.
+During a burst the cache therefore stays within two entries of full, and a
+burst of D entries from a deep victim is served at one entry a cycle.
+The depth D is a parameter of wss_pkg.
+It was planned at 12 and may lie between 8 and 16.
+It is set after the first synthesis to the value that comes nearest to 50,000
+cells (see Sizing).
+
+Reservations
+~~~~~~~~~~~~
+
+Each armed counter word reserves one place in its successor's pool, so that a
+release always finds room and the completion links never wait on a pool (review
+finding R4).
+A thief also holds an allowance for the stolen entries still to arrive.
+The submission unit takes a job only while the pool's count, reservation,
+allowance and queued pushes stay below 256, or when the job can go straight to
+an empty pool's dispatch queue.
+The second rule keeps a pool usable when all 256 words are armed for it.
+
+Sizing
+------
+
+The planned figures at D = 12 are about 13,300 flops (6,144 in the head caches
+and 2,048 in the dispatch queues) and 38,000 other cells, about 8,300 um2 of
+cells with scan flops.
+The macros take 6,180 um2 (eight fakeram_256x64 of 16.72 x 42.0 um and two
+fakeregfile_128x64 of 8.36 x 33.6 um).
+At 52% starting utilization, counting cells and macros over the core, the core
+is about 27,800 um2, or 197 x 141 um at 1.4:1.
+Each step of D moves about 2,200 cells.
+The outline is fixed at RTL freeze from the synthesized area.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Content
+   * - North
+     - about 40 um
+     - Submission unit under the sub pins (west half) with the registers at the west end, dependency unit between its two banks under the cpl pins (east half). The banks are flush with the north core edge, with their pins facing each other
+   * - Middle
+     - 42 um
+     - The eight deque SRAMs in one row in pool order, west to east, one in each eighth of the width, R0 with pins west. The channel on each pin side holds that SRAM's hold buffers
+   * - South
+     - the rest, about 57 um
+     - Each pool's cache, controller and dispatch queue in its own eighth, above its dispatch pins. The crossbar's source registers drive a horizontal bus, and each thief's 8:1 multiplexer sits in the thief's slice
+
+Pushes from the north cross the SRAM row on M5 to M7, over the macros, whose
+obstructions end at M4.
+Macros keep a halo of 2 um.
+The completion inputs and ``cpl_ready`` sit in flops at the north edge, since
+only about 400 ps of the cycle is left inside the block, and the banks sit
+beside them because the read-modify-write loop closes through a bank read in
+one cycle.
+
+Power
+-----
+
+Signals route on M1 to M7.
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh joined to
+them through via stacks, with M5 straps over the macros to reach their M4
+supply pins.
+The block is fed from the chip's bumps, modelled as 16 um pads on the M9 straps
+at a pitch of 50 um for each rail.
+Static drop is at most 3% on each rail, with 1.5 mW for each SRAM at full
+activity.
+
 Unit interfaces
 ---------------
 

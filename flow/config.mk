@@ -1,0 +1,103 @@
+export WSS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export WSS_FLOW = $(WSS_ROOT)/flow
+export WSS_SETUP_DIR = $(WORK_HOME)/setup
+
+export DESIGN_NAME = abacus_wss
+export DESIGN_NICKNAME = abacus_wss
+export PLATFORM = asap7
+
+# technology restrictions, written by flow/setup.tcl from the installed kit
+ifneq ($(WSS_SETUP_RUN),1)
+include $(WSS_SETUP_DIR)/technology.mk
+endif
+
+# vt flavours: the first gives the flops, ties, taps and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export WSS_SLVT_MAX_PERCENT = 28
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# constraints: the flow times one SDC with scan_en and test_mode free, so that shift paths get hold repair
+export SDC_FILE = $(WSS_ROOT)/constraints/func.sdc
+export WSS_SDC_FILE = $(SDC_FILE)
+export WSS_TEST_PINS_FREE = 1
+
+# synthesis
+export VERILOG_FILES = $(WSS_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export POST_SYNTH_TCL = $(WSS_FLOW)/synth_report.tcl
+
+# floorplan: cells and macros over the core, width 1.4 times the height
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.7143
+export CORE_MARGIN = 2
+export WSS_NORTH_BAND = 40
+export WSS_MACRO_HALO = 2
+export MACRO_PLACE_HALO = $(WSS_MACRO_HALO) $(WSS_MACRO_HALO)
+export MACRO_ROWS_HALO_X = $(WSS_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(WSS_MACRO_HALO)
+export POST_FLOORPLAN_TCL = $(WSS_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(WSS_FLOW)/macros.tcl
+export PDN_TCL = $(WSS_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(WSS_FLOW)/power_sources.tcl
+export WSS_PAD_PITCH = 50
+export WSS_PAD_SIZE = 16
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export WSS_SCAN_CHAINS = 16
+export WSS_SCAN_CFG_CHAINS = 1
+export POST_GLOBAL_PLACE_TCL = $(WSS_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(WSS_FLOW)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(WSS_FLOW)/place_report.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree: timing is repaired in POST_CTS_TCL, after the SDC is read again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(WSS_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(WSS_FLOW)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# stage inputs that the flow's own dependencies leave out; mk/flow.mk rewrites each stamp when its content hash changes
+WSS_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+WSS_STAMPS = $(WORK_HOME)/stamps
+$(WSS_RESULTS)/1_1_yosys_canonicalize.rtlil: $(WSS_STAMPS)/synth.sha
+$(WSS_RESULTS)/1_synth.odb: $(WSS_STAMPS)/synth.sha
+$(WSS_RESULTS)/2_1_floorplan.odb: $(WSS_STAMPS)/floorplan.sha
+$(WSS_RESULTS)/3_3_place_gp.odb: $(WSS_STAMPS)/place.sha
+$(WSS_RESULTS)/4_1_cts.odb: $(WSS_STAMPS)/cts.sha
+$(WSS_RESULTS)/5_1_grt.odb: $(WSS_STAMPS)/route.sha
+$(WSS_RESULTS)/6_1_fill.odb: $(WSS_STAMPS)/final.sha
+
+# settings that scripts/check_floorplan.tcl holds to the targets
+.PHONY: wss-settings
+wss-settings:
+	@mkdir -p $(WORK_HOME)
+	@printf 'set settings(%s) {%s}\n' \
+	  MIN_ROUTING_LAYER "$(MIN_ROUTING_LAYER)" \
+	  MAX_ROUTING_LAYER "$(MAX_ROUTING_LAYER)" \
+	  CORE_UTILIZATION "$(CORE_UTILIZATION)" \
+	  CORE_ASPECT_RATIO "$(CORE_ASPECT_RATIO)" \
+	  WSS_MACRO_HALO "$(WSS_MACRO_HALO)" \
+	  WSS_SCAN_CHAINS "$(WSS_SCAN_CHAINS)" \
+	  WSS_SCAN_CFG_CHAINS "$(WSS_SCAN_CFG_CHAINS)" \
+	  DONT_USE_CELLS "$(DONT_USE_CELLS)" \
+	  RESULTS_DIR "$(RESULTS_DIR)" \
+	  > $(WORK_HOME)/settings.tcl

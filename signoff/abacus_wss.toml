@@ -1,0 +1,50 @@
+include = "signoff/abacus_wss.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/flow/results/asap7/abacus_wss/base/1_synth.v"
+odb = "build/flow/results/asap7/abacus_wss/base/6_final.odb"
+gds = "build/flow/results/asap7/abacus_wss/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous resets from the chip, each through the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins bypass the synchronizers so that scan patterns control the resets"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after floorplan and stitched after global placement"
+
+[[goal]]
+figure = "bench_steal_latency_cycles"
+max = 6
+
+[[goal]]
+figure = "bench_release_latency_cycles"
+max = 6

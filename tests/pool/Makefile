@@ -1,0 +1,39 @@
+# unit testbench of wss_pool: make -C tests/pool [DEPTH=12] [SEED=1]
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/pool
+DEPTH ?= 12
+SEED ?= 1
+CYCLES ?= 200000
+THREADS ?= 2
+
+RTL := $(ROOT)/rtl/wss_pkg.sv $(ROOT)/rtl/wss_clock_gate.sv $(ROOT)/rtl/wss_sram_256x64.sv \
+       $(ROOT)/rtl/wss_pool_cache.sv $(ROOT)/rtl/wss_pool_queue.sv $(ROOT)/rtl/wss_pool.sv
+MODELS := $(ROOT)/macros/fakeram_256x64.v $(ROOT)/tb/cells/ICGx1_ASAP7_75t_R.sv
+BENCH := $(ROOT)/tests/pool/tb_pool.sv
+SIM := $(BUILD)/depth$(DEPTH)/Vtb_pool
+
+.PHONY: sim lint synth all clean
+
+sim: $(SIM)
+	cd $(BUILD) && $(SIM) +verilator+seed+$(SEED)
+
+all:
+	$(MAKE) sim DEPTH=8
+	$(MAKE) sim DEPTH=12
+	$(MAKE) sim DEPTH=16
+
+$(SIM): $(RTL) $(MODELS) $(BENCH)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique -j $(THREADS) \
+	  -GDEPTH=$(DEPTH) -GRANDOM_CYCLES=$(CYCLES) --top-module tb_pool \
+	  --Mdir $(BUILD)/depth$(DEPTH) -o Vtb_pool $(RTL) $(MODELS) $(BENCH)
+
+lint:
+	verilator --lint-only -Wall --top-module wss_pool $(RTL) $(MODELS)
+
+synth:
+	mkdir -p $(BUILD)
+	cd $(BUILD) && yosys -l synth.log -s $(ROOT)/tests/pool/synth.ys
+
+clean:
+	rm -rf $(BUILD)
