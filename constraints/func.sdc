@@ -60,15 +60,17 @@ set_input_delay {*}$cfg -min 0 $axi_inputs
 set_output_delay {*}$cfg -max 940 $axi_outputs
 set_output_delay {*}$cfg -min 0 $axi_outputs
 
-# test pins; chain 15 holds the clk_cfg registers
+# test pins; chain 15 holds the clk_cfg registers. test_mode is static while the clocks run.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in scan_in[$chain]
   lappend core_scan_out scan_out[$chain]
 }
-set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports [concat scan_en test_mode $core_scan_in]]
-set_input_delay {*}$core -min 0 [get_ports [concat scan_en test_mode $core_scan_in]]
+set_input_delay {*}$core -max 0 [get_ports test_mode]
+set_input_delay {*}$core -min 0 [get_ports test_mode]
+set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -max [expr {$core_period / 2}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$cfg -max [expr {$cfg_period / 2}] [get_ports {scan_in[15]}]

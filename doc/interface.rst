@@ -404,6 +404,9 @@ cycle, a pool dispatches one job in every cycle.
 
 Pushes to one pool are served one a cycle, in this order of sources: stolen
 arrivals, releases, submissions.
+A push and a pop can both take place in one cycle.
+The pop then takes the newest entry from before the push, and the pushed job
+becomes the newest entry.
 
 Stealing
 --------

@@ -140,12 +140,36 @@ entries that are free or in flight.
 Ring pops are issued against free entries, counting reads in flight.
 The fourth entry absorbs the cycle of the registered ``disp_ready``, so a pool
 dispatches one job a cycle with ``disp_ready`` held high (review finding R1).
+The queue takes two writes in one cycle: the data of a ring read that returns,
+then a pop from the cache or a push that goes straight to the queue.
+The deque protocol model shows that the plan needs this, because the last ring
+pop's data lands in the same cycle as the next pop from the cache.
+
+Push and pop in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The owner side takes a push and a pop in the same cycle.
+The pop takes the newest entry and the push is written into its place, so no
+pointer moves.
+In the ring this is a single SRAM cycle that writes the pushed word and reads
+the popped one.
+It relies on the macro returning the old word on a write cycle, which is what
+the kit's model and the project's model give.
+Without it, a pool that is pushed every cycle could not also dispatch every
+cycle, and an arrival would block the pop.
 
 Head cache
 ~~~~~~~~~~
 
 A refill takes two cycles from issue to the cache write, and it takes every free
-SRAM cycle, winning the port in every cycle in which the pool serves a steal.
+SRAM cycle.
+It wins the port over pushes and ring pops in every cycle in which the pool has
+a grant, whether the grant is served or waits.
+With priority only in cycles that serve a steal, the deque protocol model found
+a grant that waits without limit: arrivals take the port in the serving cycles,
+the cache empties, and pushes and ring pops then take the port in turn.
+Arrivals still win over refills, and a pool that runs a burst as thief is
+never a victim, so the two never meet in one pool.
 During a burst the cache therefore stays within two entries of full, and a
 burst of D entries from a deep victim is served at one entry a cycle.
 The depth D is a parameter of wss_pkg.
@@ -164,6 +188,21 @@ The submission unit takes a job only while the pool's count, reservation,
 allowance and queued pushes stay below 256, or when the job can go straight to
 an empty pool's dispatch queue.
 The second rule keeps a pool usable when all 256 words are armed for it.
+
+Release queue
+~~~~~~~~~~~~~
+
+``cpl0_ready`` and ``cpl1_ready`` come from flops, so a completion can still be
+taken at the edge after the block decides to stop.
+Ready is therefore set only while the release queue has room for every release
+that the bank pipelines may still produce, plus one release for each
+completion that can still be taken.
+The current edge counts only for a link whose ready is already high, and the
+next edge for both links.
+Counting the next edge alone is review finding R7, which the dependency
+protocol model reproduces: three releases reach a queue with two free entries.
+Counting both edges for both links whatever the ready, as first written, never
+raises ready with fewer than four free entries, and the model then deadlocks.
 
 Sizing
 ------

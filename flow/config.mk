@@ -45,7 +45,8 @@ export POST_SYNTH_TCL = $(WSS_FLOW)/synth_report.tcl
 # floorplan: cells and macros over the core, width 1.4 times the height
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.7143
-export CORE_MARGIN = 2
+# margins make the die, not only the core, 1.4 times as wide as high
+export CORE_MARGIN = 2 2 2.8 2.8
 export WSS_NORTH_BAND = 40
 export WSS_MACRO_HALO = 2
 export MACRO_PLACE_HALO = $(WSS_MACRO_HALO) $(WSS_MACRO_HALO)
@@ -98,6 +99,5 @@ wss-settings:
 	  WSS_MACRO_HALO "$(WSS_MACRO_HALO)" \
 	  WSS_SCAN_CHAINS "$(WSS_SCAN_CHAINS)" \
 	  WSS_SCAN_CFG_CHAINS "$(WSS_SCAN_CFG_CHAINS)" \
-	  DONT_USE_CELLS "$(DONT_USE_CELLS)" \
 	  RESULTS_DIR "$(RESULTS_DIR)" \
 	  > $(WORK_HOME)/settings.tcl

@@ -51,16 +51,6 @@ puts $report [format "SLVT cells %.1f%%" [expr {100.0 * [llength $slvt] / $total
 close $report
 puts [exec cat $report_file]
 
-# picture of the placed block
-if {[catch {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  save_image -resolution 0.2 $::env(WORK_HOME)/abacus_wss_placed.png
-} message]} {
-  utl::warn FLW 961 "place: no picture written ($message)"
-}
+# picture of the placed block, without the grid
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(WORK_HOME)/abacus_wss_placed.png

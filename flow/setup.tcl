@@ -88,6 +88,8 @@ set out [open $output_dir/layer_rc.tcl w]
 puts $out "source $::env(PLATFORM_DIR)/setRC.tcl"
 puts $out "set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01"
 puts $out "set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01"
+# the platform estimates clock wires at 51 ohm/um; the tree is routed on M5 and up
+puts $out "set_wire_rc -clock -layer M5"
 close $out
 
 puts "setup: signal layers $min_layer to $max_layer, [llength $dont_use] dont-use patterns, clock buffers $clock_buffers"

@@ -65,7 +65,7 @@ flow-check: flow-settings
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 flow-check-fails: flow-settings
-	! WSS_SETTINGS=tests/cases/check_floorplan_m9.tcl WSS_ODB=$(FLOW_RESULTS)/3_place.odb \
+	! WSS_SETTINGS="$(FLOW_WORK)/settings.tcl tests/cases/check_floorplan_m9.tcl" WSS_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 flow-early:

@@ -41,7 +41,7 @@ module wss_dep
       clear_done_q  <= 1'b0;
       clear_address <= 7'd0;
     end else if (!clear_done_q) begin
-      clear_done_q  <= clear_address == 7'd127;
+      clear_done_q  <= clear_address == 7'(COUNTER_WORDS / 2 - 1);
       clear_address <= clear_address + 7'd1;
     end
   end

@@ -3,32 +3,34 @@ module wss_dep_release
 #(
   parameter int SLOTS = 12
 ) (
-  input  logic                   clk,
-  input  logic                   rst,
-  input  logic                   scan_en,
-  input  logic [1:0]             bank_active,
-  input  logic [1:0]             bank_release,
-  input  logic [1:0][55:0]       bank_successor,
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+  input  logic [1:0]                 bank_active,
+  input  logic [1:0]                 bank_release,
+  input  logic [1:0][55:0]           bank_successor,
   output logic [$clog2(SLOTS+1)-1:0] free_slots,
-  output logic [POOLS-1:0]       release_valid,
-  output logic [POOLS-1:0][63:0] release_desc,
-  input  logic [POOLS-1:0]       release_ready
+  output logic [POOLS-1:0]           release_valid,
+  output logic [POOLS-1:0][63:0]     release_desc,
+  input  logic [POOLS-1:0]           release_ready
 );
 
   localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
+  localparam int HALF = POOLS / 2;
 
-  logic [SLOTS-1:0]        slot_valid;
-  logic [55:0]             slot_successor [SLOTS];
-  logic [SLOTS-1:0]        older [SLOTS];
-  logic [SLOTS-1:0]        free;
-  logic [SLOTS-1:0]        first_free;
-  logic [SLOTS-1:0]        second_free;
-  logic [SLOTS-1:0]        allocate0;
-  logic [SLOTS-1:0]        allocate1;
-  logic [SLOTS-1:0]        oldest;
-  logic [SLOTS-1:0]        taken;
-  logic [POOLS-1:0]        load;
-  logic [POOLS-1:0]        waiting;
+  logic [SLOTS-1:0] slot_valid;
+  logic [52:0]      slot_payload [SLOTS];
+  logic [POOLS-1:0] slot_pool [SLOTS];
+  logic [SLOTS-1:0] older [SLOTS];
+  logic [SLOTS-1:0] free;
+  logic [SLOTS-1:0] first_free;
+  logic [SLOTS-1:0] second_free;
+  logic [SLOTS-1:0] allocate0;
+  logic [SLOTS-1:0] allocate1;
+  logic [SLOTS-1:0] oldest;
+  logic [SLOTS-1:0] taken;
+  logic [POOLS-1:0] load;
+  logic [POOLS-1:0] bank_pool [2];
 
   // slots for the completions in the bank stages, taken before the zero test
   assign free        = ~slot_valid;
@@ -43,11 +45,14 @@ module wss_dep_release
       free_slots = free_slots + COUNT_WIDTH'(free[i]);
   end
 
+  assign bank_pool[0] = POOLS'(1) << bank_successor[0][55:53];
+  assign bank_pool[1] = POOLS'(1) << bank_successor[1][55:53];
+
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic        write;
-    logic        gated_clk;
-    logic [55:0] value;
-    logic [2:0]  pool;
+    logic             write;
+    logic             gated_clk;
+    logic [52:0]      payload;
+    logic [POOLS-1:0] pool;
     logic [SLOTS-1:0] same_pool;
 
     assign write = allocate0[i] | allocate1[i];
@@ -59,12 +64,14 @@ module wss_dep_release
       .gated_clk (gated_clk)
     );
 
+    // the pool is kept one-hot to shorten the drain path
     always_ff @(posedge gated_clk) begin
-      value <= allocate0[i] ? bank_successor[0] : bank_successor[1];
+      payload <= allocate0[i] ? bank_successor[0][52:0] : bank_successor[1][52:0];
+      pool    <= allocate0[i] ? bank_pool[0] : bank_pool[1];
     end
 
-    assign slot_successor[i] = value;
-    assign pool = value[55:53];
+    assign slot_payload[i] = payload;
+    assign slot_pool[i]    = pool;
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -86,90 +93,112 @@ module wss_dep_release
     end
 
     for (genvar j = 0; j < SLOTS; j++) begin : g_compare
-      assign same_pool[j] = slot_valid[j] & (slot_successor[j][55:53] == pool);
+      assign same_pool[j] = slot_valid[j] & ((slot_pool[j] & pool) != '0);
     end
 
     assign oldest[i] = slot_valid[i] & ((same_pool & older[i]) == '0);
-    assign taken[i]  = oldest[i] & load[pool];
+    assign taken[i]  = oldest[i] & ((pool & load) != '0);
   end
 
-  // Up to two pools take their oldest slot at each edge, which matches the two
-  // banks that fill the slots. The pool priority turns every cycle.
+  // Pools 0 to 3 and pools 4 to 7 each take one slot per edge, which matches
+  // the two banks that fill the slots. Priority within a half turns each cycle.
+  // Which pools hold slots is kept in flops, so that the choice of pool does
+  // not wait for the age comparison.
+  logic [POOLS-1:0] waiting;
+  logic [POOLS-1:0] holding;
+  logic [POOLS-1:0] several;
   logic [POOLS-1:0] request;
-  logic [POOLS-1:0] rotated;
-  logic [POOLS-1:0] rotated_first;
-  logic [POOLS-1:0] rotated_second;
-  logic [POOLS-1:0] grant_first;
-  logic [POOLS-1:0] grant_second;
-  logic [2:0]       turn;
-  logic [52:0]      port_first;
-  logic [52:0]      port_second;
+  logic [1:0]       turn;
 
   always_comb begin
     waiting = '0;
+    several = '0;
     for (int i = 0; i < SLOTS; i++) begin
       if (oldest[i])
-        waiting[slot_successor[i][55:53]] = 1'b1;
+        waiting = waiting | slot_pool[i];
+      if (slot_valid[i] && !oldest[i])
+        several = several | slot_pool[i];
     end
   end
-
-  assign request        = waiting & (~release_valid | release_ready);
-  assign rotated        = (request >> turn) | (request << (POOLS - int'(turn)));
-  assign rotated_first  = rotated & (~rotated + 1'b1);
-  assign rotated_second = (rotated & ~rotated_first) & (~(rotated & ~rotated_first) + 1'b1);
-  assign grant_first    = (rotated_first << turn) | (rotated_first >> (POOLS - int'(turn)));
-  assign grant_second   = (rotated_second << turn) | (rotated_second >> (POOLS - int'(turn)));
-  assign load           = grant_first | grant_second;
 
   always_ff @(posedge clk) begin
     if (rst)
-      turn <= 3'd0;
+      holding <= '0;
     else
-      turn <= turn + 3'd1;
+      holding <= (holding & ~(load & ~several))
+               | (bank_release[0] ? bank_pool[0] : '0)
+               | (bank_release[1] ? bank_pool[1] : '0);
   end
 
-  always_comb begin
-    port_first  = '0;
-    port_second = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (oldest[i] && grant_first[slot_successor[i][55:53]])
-        port_first = port_first | slot_successor[i][52:0];
-      if (oldest[i] && grant_second[slot_successor[i][55:53]])
-        port_second = port_second | slot_successor[i][52:0];
-    end
+  assign request = holding & (~release_valid | release_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      turn <= 2'd0;
+    else
+      turn <= turn + 2'd1;
   end
 
-  // one output register for each pool
-  for (genvar p = 0; p < POOLS; p++) begin : g_pool
-    logic        gated_clk;
-    logic [52:0] payload;
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [HALF-1:0] half_request;
+    logic [HALF-1:0] grant;
+    logic [52:0]     port;
 
-    wss_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load[p]),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
+    assign half_request = request[h * HALF +: HALF];
 
-    always_ff @(posedge gated_clk) begin
-      payload <= grant_first[p] ? port_first : port_second;
+    always_comb begin
+      grant = '0;
+      for (int k = HALF - 1; k >= 0; k--) begin
+        if (half_request[2'(int'(turn) + k)])
+          grant = HALF'(1) << 2'(int'(turn) + k);
+      end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst)
-        release_valid[p] <= 1'b0;
-      else if (load[p])
-        release_valid[p] <= 1'b1;
-      else if (release_ready[p])
-        release_valid[p] <= 1'b0;
+    assign load[h * HALF +: HALF] = grant;
+
+    always_comb begin
+      port = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (oldest[i] && (slot_pool[i][h * HALF +: HALF] & grant) != '0)
+          port = port | slot_payload[i];
+      end
     end
 
-    assign release_desc[p] = {KIND_JOB, 3'(p), 6'd0, payload};
+    // one output register for each pool
+    for (genvar q = 0; q < HALF; q++) begin : g_pool
+      localparam int P = h * HALF + q;
+
+      logic        gated_clk;
+      logic [52:0] payload;
+
+      wss_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (grant[q]),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        payload <= port;
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          release_valid[P] <= 1'b0;
+        else if (grant[q])
+          release_valid[P] <= 1'b1;
+        else if (release_ready[P])
+          release_valid[P] <= 1'b0;
+      end
+
+      assign release_desc[P] = {KIND_JOB, 3'(P), 6'd0, payload};
+    end
   end
 
   // a release always finds its slot
   always_comb begin
     if (!rst) begin
+      assert (holding == waiting);
       assert (!(bank_release[0] && allocate0 == '0));
       assert (!(bank_release[1] && allocate1 == '0));
     end

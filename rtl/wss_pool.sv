@@ -150,7 +150,8 @@ module wss_pool #(
 
   // push placement
   // a push in the cycle of an owner pop takes the place of the popped entry,
-  // which leaves the pointers unchanged
+  // which leaves the pointers unchanged. In the ring this is one write cycle
+  // that relies on the macro returning the old word.
   assign push_direct = push_take & deque_empty & queue_credit;
   assign push_deque = push_take & !push_direct;
   assign swap_cache = push_take & pop_cache;

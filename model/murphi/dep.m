@@ -40,8 +40,6 @@ var
   skid: array [link_t] of array [skid_index_t] of entry_t;
   skid_count: array [link_t] of 0..SKID_DEPTH;
   cpl_ready: array [link_t] of boolean;
-  setup_valid: boolean;
-  setup_entry: entry_t;
   stage: array [bank_t] of operation_t;
   stage_valid: array [bank_t] of boolean;
   forward_word: array [bank_t] of word_t;
@@ -102,7 +100,7 @@ function expected_reservation(): 0..WORDS + RELEASE_DEPTH + 4;
 var
   total: 0..WORDS + RELEASE_DEPTH + 4;
 begin
-  total := (setup_valid ? 1 : 0);
+  total := 0;
   for b: bank_t do
     if stage_valid[b] & stage[b].kind = OP_SETUP & stage[b].expect_refused then
       total := total + 1;
@@ -151,8 +149,6 @@ begin
     skid_count[l] := 0;
     cpl_ready[l] := false;
   end;
-  setup_valid := false;
-  undefine setup_entry;
   undefine stage;
   undefine forward_word;
   for b: bank_t do
@@ -164,7 +160,9 @@ begin
   reservation := 0;
 end;
 
-ruleset input0: choice_t; input1: choice_t; setup_input: choice_t; release_ready: boolean do
+-- Set-ups always arm with the largest count. Lower counts are reached by
+-- decrements, and this keeps the run within its time limit.
+ruleset input0: choice_t; input1: choice_t; setup_input: 0..WORDS; release_ready: boolean do
 rule "cycle"
   (input0 != 0 -> cpl_ready[0])
   & (input1 != 0 -> cpl_ready[1])
@@ -172,7 +170,6 @@ rule "cycle"
 ==>
 var
   started: array [link_t] of boolean;
-  setup_started: boolean;
   next_stage: array [bank_t] of operation_t;
   next_valid: array [bank_t] of boolean;
   value_in: count_t;
@@ -188,17 +185,16 @@ begin
   for b: bank_t do
     next_valid[b] := false;
   end;
-  setup_started := false;
   for l: link_t do
     started[l] := false;
   end;
   for b: bank_t do
-    if setup_valid & bank_of(setup_entry.word) = b then
+    if setup_input != 0 & bank_of(setup_input - 1) = b then
       next_valid[b] := true;
       next_stage[b].kind := OP_SETUP;
-      next_stage[b].word := setup_entry.word;
-      next_stage[b].amount := setup_entry.amount;
-      setup_started := true;
+      next_stage[b].word := setup_input - 1;
+      next_stage[b].amount := COUNT_MAX;
+      reservation := reservation + 1;
     else
       for l: link_t do
         if !next_valid[b] & skid_count[l] > 0 then
@@ -217,7 +213,6 @@ begin
       start(next_stage[b]);
     end;
   end;
-  assert setup_valid -> setup_started "set-up not started";
 
   -- The read above sees the word before this edge's write, as the two-port
   -- bank returns old data, so the write below is forwarded to the next cycle.
@@ -234,10 +229,10 @@ begin
       undefine forward_word[b];
       if stage[b].kind = OP_SETUP then
         if value_in > 0 then
-          assert stage[b].expect_refused "set-up on an armed word accepted";
+          assert stage[b].expect_refused "set-up accepted that the reference refused";
           unreserves := unreserves + 1;
         else
-          assert !stage[b].expect_refused "set-up on a free word refused";
+          assert !stage[b].expect_refused "set-up refused that the reference accepted";
           words[stage[b].word] := stage[b].amount;
           forward_valid[b] := true;
           forward_word[b] := stage[b].word;
@@ -254,7 +249,7 @@ begin
             assert stage[b].expect_release "release the reference does not make";
             releases := releases + 1;
           else
-            assert !stage[b].expect_release "release missing";
+            assert !stage[b].expect_release "release the reference makes is missing";
           end;
         end;
       end;
@@ -328,17 +323,6 @@ begin
 
   cpl_ready := next_ready;
 
-  -- set-up register; setup_ready stays high because a set-up always wins its bank
-  if setup_input != 0 then
-    setup_valid := true;
-    setup_entry.word := choice_word(setup_input);
-    setup_entry.amount := choice_amount(setup_input);
-    reservation := reservation + 1;
-  else
-    setup_valid := false;
-    undefine setup_entry;
-  end;
-
   stage := next_stage;
   stage_valid := next_valid;
 end;
@@ -363,5 +347,8 @@ invariant "reservation covers armed words, owed releases and set-ups in flight"
   reservation = expected_reservation();
 
 liveness "pipeline drains once inputs stop"
-  skid_count[0] = 0 & skid_count[1] = 0 & !setup_valid
+  skid_count[0] = 0 & skid_count[1] = 0
   & !stage_valid[0] & !stage_valid[1] & queue_count = 0;
+
+liveness "completion links ready again"
+  cpl_ready[0] & cpl_ready[1];

@@ -9,6 +9,12 @@ iverilog -g2012 -o $build/rf.vvp tests/dep/rf_tb.sv rtl/wss_rf_128x64.sv macros/
 vvp -n $build/rf.vvp | tee $build/rf.log
 grep -q "^PASS" $build/rf.log
 
+iverilog -g2012 -o $build/xcheck.vvp rtl/wss_pkg.sv rtl/wss_clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+  macros/fakeregfile_128x64.v rtl/wss_rf_128x64.sv rtl/wss_dep_link.sv rtl/wss_dep_bank.sv \
+  rtl/wss_dep_release.sv rtl/wss_dep.sv rtl/wss_submit.sv tests/dep/xcheck_tb.sv 2> $build/xcheck_build.log
+vvp -n $build/xcheck.vvp | tee $build/xcheck.log
+grep -q "^PASS" $build/xcheck.log
+
 common="rtl/wss_pkg.sv rtl/wss_clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv macros/fakeregfile_128x64.v rtl/wss_rf_128x64.sv"
 dep="rtl/wss_dep_link.sv rtl/wss_dep_bank.sv rtl/wss_dep_release.sv rtl/wss_dep.sv"
 flags="--binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style"

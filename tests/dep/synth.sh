@@ -1,5 +1,7 @@
 #!/bin/sh
-# trial synthesis of one unit with the macros and the clock-gate cell as blackboxes
+# trial synthesis of one unit with the macros and the clock-gate cell as blackboxes;
+# the bank macros are removed before the depth count, so that their read data
+# starts a path instead of closing a loop
 set -e
 cd "$(dirname "$0")/../.."
 build=build/dep
@@ -41,8 +43,9 @@ yosys -m slang -l $build/synth_$top.log -p "
   read_slang --ignore-assertions --top $top rtl/wss_pkg.sv rtl/wss_clock_gate.sv $sources
   synth -flatten -top $top
   stat
-  ltp -noff
   write_verilog -noattr $build/${top}_synth.v
+  delete t:fakeregfile_128x64
+  ltp -noff
 " > /dev/null
 sed -n '/Printing statistics/,$p' $build/synth_$top.log | grep -v "^$" | head -60
 grep "Longest topological path" $build/synth_$top.log

@@ -1,4 +1,3 @@
-# unit testbench of wss_pool: make -C tests/pool [DEPTH=12] [SEED=1]
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/pool
 DEPTH ?= 12
@@ -12,7 +11,7 @@ MODELS := $(ROOT)/macros/fakeram_256x64.v $(ROOT)/tb/cells/ICGx1_ASAP7_75t_R.sv
 BENCH := $(ROOT)/tests/pool/tb_pool.sv
 SIM := $(BUILD)/depth$(DEPTH)/Vtb_pool
 
-.PHONY: sim lint synth all clean
+.PHONY: sim icarus lint synth all clean
 
 sim: $(SIM)
 	cd $(BUILD) && $(SIM) +verilator+seed+$(SEED)
@@ -27,6 +26,14 @@ $(SIM): $(RTL) $(MODELS) $(BENCH)
 	  --x-assign unique --x-initial unique -j $(THREADS) \
 	  -GDEPTH=$(DEPTH) -GRANDOM_CYCLES=$(CYCLES) --top-module tb_pool \
 	  --Mdir $(BUILD)/depth$(DEPTH) -o Vtb_pool $(RTL) $(MODELS) $(BENCH)
+
+# four-state run: no unknown control output, and the read data of a cycle
+# without a read never reaches the dispatch port
+icarus:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -P tb_pool.DEPTH=$(DEPTH) -P tb_pool.RANDOM_CYCLES=40000 \
+	  -o $(BUILD)/tb_pool_depth$(DEPTH).vvp $(RTL) $(MODELS) $(BENCH)
+	cd $(BUILD) && vvp -n tb_pool_depth$(DEPTH).vvp
 
 lint:
 	verilator --lint-only -Wall --top-module wss_pool $(RTL) $(MODELS)

@@ -330,6 +330,11 @@ module tb_pool;
       #1;
       observe();
       cycle++;
+      if (cycle > RANDOM_CYCLES + 20000) begin
+        fail("testbench stalled");
+        $display("FAIL tb_pool DEPTH=%0d: %0d errors", DEPTH, errors);
+        $finish;
+      end
     end
   endtask
 
