@@ -1,29 +1,29 @@
 module fakeregfile_128x64 (
-  input             wclk,
-  input             rclk,
-  input             wen_in,
-  input             ren_in,
-  input      [6:0]  waddr_in,
-  input      [6:0]  raddr_in,
-  input      [63:0] wdata_in,
-  input      [63:0] wmask_in,
-  output reg [63:0] rdata_out
+  input  wire        wclk,
+  input  wire        rclk,
+  input  wire        wen_in,
+  input  wire        ren_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [6:0]  raddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
 );
 
   reg [63:0] mem [0:127];
 
-  // masked write
   always @(posedge wclk) begin
     if (wen_in)
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
-  // a read in the cycle of a write to the same address returns the old word
+  // a read at the edge of a write to the same address returns the old word,
+  // and a cycle without ren_in leaves the output unknown
   always @(posedge rclk) begin
     if (ren_in)
       rdata_out <= mem[raddr_in];
     else
-      rdata_out <= 64'bx;
+      rdata_out <= {64{1'bx}};
   end
 
 endmodule

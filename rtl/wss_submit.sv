@@ -58,8 +58,9 @@ module wss_submit
     .gated_clk (second_clk)
   );
 
+  // a full buffer takes no beat, so the source of the head follows the count
   always_ff @(posedge head_clk) begin
-    head <= (buffer_remaining == 2'd0) ? sub_data : second;
+    head <= (buffer_count == 2'd2) ? second : sub_data;
   end
 
   always_ff @(posedge second_clk) begin
@@ -158,6 +159,7 @@ module wss_submit
 
   // push queue of two entries for each pool
   for (genvar p = 0; p < POOLS; p++) begin : g_queue
+    logic        lane0_here;
     logic        write0;
     logic        write1;
     logic        pop;
@@ -171,13 +173,14 @@ module wss_submit
     logic        clk0;
     logic        clk1;
 
-    assign write0    = leave & job0 & (pool0 == 3'(p));
-    assign write1    = leave & job1 & (pool1 == 3'(p));
-    assign pop       = push_valid[p] & push_ready[p];
-    assign remaining = count - {1'b0, pop};
-    assign first_in  = write0 ? lane0 : lane1;
-    assign load0     = (pop & (count == 2'd2)) | ((remaining == 2'd0) & (write0 | write1));
-    assign load1     = ((remaining == 2'd0) & write0 & write1) | ((remaining == 2'd1) & (write0 | write1));
+    assign lane0_here = job0 & (pool0 == 3'(p));
+    assign write0     = leave & lane0_here;
+    assign write1     = leave & job1 & (pool1 == 3'(p));
+    assign pop        = push_valid[p] & push_ready[p];
+    assign remaining  = count - {1'b0, pop};
+    assign first_in   = lane0_here ? lane0 : lane1;
+    assign load0      = (pop & (count == 2'd2)) | ((remaining == 2'd0) & (write0 | write1));
+    assign load1      = ((remaining == 2'd0) & write0 & write1) | ((remaining == 2'd1) & (write0 | write1));
 
     wss_clock_gate u_gate0 (
       .clk       (clk),
