@@ -6,7 +6,7 @@ It is complete enough to build a testbench and a reference model from.
 Internal structure is in the plan (doc/plan.rst) and is not needed here, except
 where a rule inside the block decides what the ports show.
 
-In this document D is the head-cache depth (``HEAD_CACHE_DEPTH``, 12 in this
+In this document D is the head-cache depth (``HEAD_CACHE_DEPTH``, 8 in this
 release), a pool is one of the eight deques with its dispatch port, and a cycle
 is a clk_core cycle unless another clock is named.
 

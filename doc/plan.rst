@@ -175,7 +175,7 @@ burst of D entries from a deep victim is served at one entry a cycle.
 The depth D is a parameter of wss_pkg.
 It was planned at 12 and may lie between 8 and 16.
 It is set after the first synthesis to the value that comes nearest to 50,000
-cells (see Sizing).
+cells (see Sizing), which gave D = 8.
 
 Reservations
 ~~~~~~~~~~~~
@@ -215,6 +215,15 @@ fakeregfile_128x64 of 8.36 x 33.6 um).
 At 52% starting utilization, counting cells and macros over the core, the core
 is about 27,800 um2, or 197 x 141 um at 1.4:1.
 Each step of D moves about 2,200 cells.
+
+The first synthesis of the full RTL (run ``trial-depth``, runs/trial_depth.rst)
+gave 66,116 cells at D = 12 and 56,674 at D = 8, buffers and ties aside, so a
+step of D moves about 2,360 cells.
+The multiplexers that read the head cache and the crossbar take more cells than
+planned.
+D = 8, the smallest accepted depth, comes nearest to 50,000 and is used.
+Its synthesized cell area is 8,163 um2 (8,742 um2 with buffers), which with the
+macros gives a core of about 28,700 um2 at 52%.
 The outline is fixed at RTL freeze from the synthesized area.
 
 Floorplan

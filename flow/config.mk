@@ -76,6 +76,9 @@ export PRE_CTS_TCL = $(WSS_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(WSS_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
 
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(WSS_FLOW)/route_report.tcl
+
 # stage inputs that the flow's own dependencies leave out; mk/flow.mk rewrites each stamp when its content hash changes
 WSS_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 WSS_STAMPS = $(WORK_HOME)/stamps

@@ -1,4 +1,4 @@
-source $::env(WSS_FLOW)/vt.tcl
+source $::env(WSS_FLOW)/report.tcl
 set block [ord::get_db_block]
 
 # the leaf nets of the tree below a clock net: nets that reach register clock pins
@@ -77,8 +77,5 @@ limit_slvt $::env(WSS_SLVT_MAX_PERCENT)
 
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
 report_clock_skew
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+stage_summary cts placement

@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+comma = ,
 FLOW_WORK ?= $(BUILD)/flow
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/abacus_wss/base
@@ -9,16 +10,16 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	WSS_RTL="$(abspath $(FLOW_RTL))"
 
-# stage inputs hashed by content
-FLOW_SYNTH_INPUTS = $(FLOW_RTL) constraints/func.sdc flow/config.mk flow/synth_report.tcl $(FLOW_WORK)/setup/technology.mk
+# stage inputs hashed by content: each stage's files and its own section of flow/config.mk
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) constraints/func.sdc flow/synth_report.tcl $(FLOW_WORK)/setup/technology.mk
 FLOW_FLOORPLAN_INPUTS = $(wildcard flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/power_sources.tcl flow/scan_replace.tcl)
-FLOW_PLACE_INPUTS = $(wildcard flow/scan_stitch.tcl flow/resize.tcl flow/place_report.tcl flow/vt.tcl)
-FLOW_CTS_INPUTS = $(wildcard flow/cts_pre.tcl flow/cts_post.tcl flow/vt.tcl) constraints/func.sdc
+FLOW_PLACE_INPUTS = $(wildcard flow/scan_stitch.tcl flow/resize.tcl flow/place_report.tcl flow/report.tcl flow/vt.tcl)
+FLOW_CTS_INPUTS = $(wildcard flow/cts_pre.tcl flow/cts_post.tcl flow/report.tcl flow/vt.tcl) constraints/func.sdc
 FLOW_ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
 FLOW_FINAL_INPUTS = $(wildcard flow/final_*.tcl)
 
 define flow_stamp
-	@new=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	@new=$$({ cat $(2) /dev/null; sed -n '$(3)' flow/config.mk; } | sha256sum | cut -c1-64); \
 	old=$$(cat $(FLOW_WORK)/stamps/$(1).sha 2>/dev/null || true); \
 	if [ "$$new" != "$$old" ]; then echo $$new > $(FLOW_WORK)/stamps/$(1).sha; echo "flow: $(1) inputs changed"; fi
 endef
@@ -29,12 +30,12 @@ $(FLOW_WORK)/setup/technology.mk: flow/setup.tcl flow/config.mk
 
 flow-stamps: $(FLOW_WORK)/setup/technology.mk
 	@mkdir -p $(FLOW_WORK)/stamps
-	$(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS))
-	$(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS) /dev/null)
-	$(call flow_stamp,place,$(FLOW_PLACE_INPUTS) /dev/null)
-	$(call flow_stamp,cts,$(FLOW_CTS_INPUTS))
-	$(call flow_stamp,route,$(FLOW_ROUTE_INPUTS) /dev/null)
-	$(call flow_stamp,final,$(FLOW_FINAL_INPUTS) /dev/null)
+	$(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),1$(comma)/^# floorplan/p)
+	$(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),/^# floorplan/$(comma)/^# placement/p)
+	$(call flow_stamp,place,$(FLOW_PLACE_INPUTS),/^# placement/$(comma)/^# clock tree/p)
+	$(call flow_stamp,cts,$(FLOW_CTS_INPUTS),/^# clock tree/$(comma)/^# global route/p)
+	$(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),/^# global route/$(comma)/^# stage inputs/p)
+	$(call flow_stamp,final,$(FLOW_FINAL_INPUTS),/^# stage inputs/$(comma)/^# stage inputs/p)
 
 synth: flow-stamps
 	$(FLOW_ORFS) synth

@@ -1,7 +1,7 @@
 package wss_ref_pkg;
 
   // sizes
-  localparam int HEAD_CACHE_DEPTH = 12;
+  localparam int HEAD_CACHE_DEPTH = 8;
   localparam int POOLS = 8;
   localparam int DEQUE_ENTRIES = 256;
   localparam int DISPATCH_ENTRIES = 4;

@@ -1,7 +1,7 @@
 package wss_pkg;
 
   localparam int POOLS = 8;
-  localparam int HEAD_CACHE_DEPTH = 12;
+  localparam int HEAD_CACHE_DEPTH = 8;
   localparam int DEQUE_ENTRIES = 256;
   localparam int DISPATCH_QUEUE_DEPTH = 4;
   localparam int COUNTER_WORDS = 256;

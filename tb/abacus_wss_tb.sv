@@ -18,6 +18,14 @@ module abacus_wss_tb;
     bit aborted;
   } axi_result_t;
 
+  typedef struct {
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    int response_wait;
+    int data_delay;
+  } axi_request_t;
+
   real period_ns = 1.176;
   longint cycle = 0;
   string test_name = "random";
@@ -124,6 +132,10 @@ module abacus_wss_tb;
 
   // core-side agent state
   event edge_done;
+  axi_request_t write_requests [$];
+  axi_request_t read_requests [$];
+  axi_result_t write_results [$];
+  axi_result_t read_results [$];
   bit agent_on = 0;
   bit [127:0] sub_queue [$];
   bit [47:0] cpl_queue [2][$];
@@ -367,20 +379,25 @@ module abacus_wss_tb;
     #(period_ns * 1.65);
   endtask
 
-  task automatic axi_write_raw(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
-                               input int response_wait, input int data_delay, output axi_result_t result);
+  // one transaction, from a drive point to a drive point; only the agents below run these
+  task automatic axi_write_cycle(input axi_request_t request, output axi_result_t result);
     int waited;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    address = request.address;
+    data = request.data;
+    strobe = request.strobe;
     result.resp = '0;
     result.data = '0;
     result.request_edge = -1;
     result.response_edge = -1;
     result.aborted = 0;
-    cfg_drive_point();
     axi_awvalid = 1'b1;
     axi_awaddr = address;
     waited = 0;
     forever begin
-      if (waited >= data_delay) begin
+      if (waited >= request.data_delay) begin
         axi_wvalid = 1'b1;
         axi_wdata = data;
         axi_wstrb = strobe;
@@ -409,7 +426,7 @@ module abacus_wss_tb;
     axi_wstrb = '0;
     if (result.aborted)
       return;
-    repeat (response_wait) cfg_drive_point();
+    repeat (request.response_wait) cfg_drive_point();
     axi_bready = 1'b1;
     forever begin
       cfg_sample_point();
@@ -430,15 +447,14 @@ module abacus_wss_tb;
     axi_bready = 1'b0;
   endtask
 
-  task automatic axi_read_raw(input bit [11:0] address, input int response_wait, output axi_result_t result);
+  task automatic axi_read_cycle(input axi_request_t request, output axi_result_t result);
     result.resp = '0;
     result.data = '0;
     result.request_edge = -1;
     result.response_edge = -1;
     result.aborted = 0;
-    cfg_drive_point();
     axi_arvalid = 1'b1;
-    axi_araddr = address;
+    axi_araddr = request.address;
     forever begin
       cfg_sample_point();
       if (!rst_cfg_n) begin
@@ -457,7 +473,7 @@ module abacus_wss_tb;
     axi_araddr = '0;
     if (result.aborted)
       return;
-    repeat (response_wait) cfg_drive_point();
+    repeat (request.response_wait) cfg_drive_point();
     axi_rready = 1'b1;
     forever begin
       cfg_sample_point();
@@ -477,6 +493,60 @@ module abacus_wss_tb;
       result.response_edge = cycle;
     #(period_ns * 0.25);
     axi_rready = 1'b0;
+  endtask
+
+  // AXI agents: each call site of a timed task is expanded in place, so the protocol lives here once
+  initial begin : axi_write_agent
+    axi_request_t request;
+    axi_result_t result;
+    forever begin
+      cfg_drive_point();
+      if (write_requests.size() != 0) begin
+        request = write_requests.pop_front();
+        axi_write_cycle(request, result);
+        write_results.push_back(result);
+      end
+    end
+  end
+
+  initial begin : axi_read_agent
+    axi_request_t request;
+    axi_result_t result;
+    forever begin
+      cfg_drive_point();
+      if (read_requests.size() != 0) begin
+        request = read_requests.pop_front();
+        axi_read_cycle(request, result);
+        read_results.push_back(result);
+      end
+    end
+  end
+
+  task automatic axi_write_raw(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                               input int response_wait, input int data_delay, output axi_result_t result);
+    axi_request_t request;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.response_wait = response_wait;
+    request.data_delay = data_delay;
+    write_requests.push_back(request);
+    while (write_results.size() == 0)
+      @(posedge clk_cfg);
+    result = write_results.pop_front();
+  endtask
+
+  task automatic axi_read_raw(input bit [11:0] address, input int response_wait, output axi_result_t result);
+    axi_request_t request;
+    request.address = address;
+    request.data = '0;
+    request.strobe = '0;
+    request.response_wait = response_wait;
+    request.data_delay = 0;
+    read_requests.push_back(request);
+    while (read_results.size() == 0)
+      @(posedge clk_cfg);
+    result = read_results.pop_front();
   endtask
 
   function automatic void note_write(bit [11:0] address, bit command, axi_result_t result);
@@ -781,7 +851,7 @@ module abacus_wss_tb;
   function automatic string join_ints(int values [$]);
     string text = "";
     foreach (values[i])
-      text = {text, $sformatf(i == 0 ? "%0d" : " %0d", values[i])};
+      text = i == 0 ? $sformatf("%0d", values[i]) : {text, " ", $sformatf("%0d", values[i])};
     return text;
   endfunction
 
@@ -921,6 +991,7 @@ module abacus_wss_tb;
     int start;
     longint last_edge;
     int waited;
+    reg_write(REG_STEAL_ENABLE, 32'h0);
     set_ready(8'hFF, 0);
     fill_pool(victim, victim_jobs, list);
     submit_job(thief, own);
@@ -1483,10 +1554,10 @@ module abacus_wss_tb;
     reg_write(REG_STEAL_ENABLE, 32'h50);
     step(200);
     reg_write(REG_STEAL_ENABLE, 32'h0);
+    drain("busy thief");
     if (stolen_to[4] == taken[4])
       bench_fail("busy thief: pool 4 took nothing");
     $display("busy thief: pool 4 took %0d, pool 6 took %0d", stolen_to[4] - taken[4], stolen_to[6] - taken[6]);
-    drain("busy thief");
     check_counters("busy thief");
   endtask
 
@@ -1872,8 +1943,7 @@ module abacus_wss_tb;
       clear_hi = hi;
     end
     else if (!(!must_act && value >= low_old && value <= high_old))
-      bench_fail($sformatf({"CLEAR_COUNTERS with a reset at offset %0d (write taken at %0d, answered at %0d, reset at %0d): ",
-                            "JOBS_DISPATCHED %0d fits neither a clear at the command (%0d to %0d) nor none (%0d to %0d)"},
+      bench_fail($sformatf("clear with a reset at offset %0d (write %0d to %0d, reset %0d): JOBS_DISPATCHED %0d fits neither %0d to %0d nor %0d to %0d",
                            offset, write_result.request_edge, write_result.response_edge, fall, value, low_new,
                            high_new, low_old, high_old));
   endtask
