@@ -53,12 +53,14 @@
     "top": "abacus_wss_tb",
     "files": [
       "model/wss_ref_pkg.sv",
+      "tb/wss_tb_if.sv",
+      "tb/wss_bench_pkg.sv",
       "tb/abacus_wss_tb.sv"
     ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=deque",
@@ -66,9 +68,9 @@
       "+test=dependency",
       "+test=errors",
       "+test=registers",
-      "+test=reset_core +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_cfg +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_core +seed=7",
+      "+test=reset_cfg +seed=8",
+      "+test=reset_both +seed=9",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 set core_period 1176
 set cfg_period 2352
 
-# clocks
+# clocks; clk_cfg is the chip's half-rate clock, edge-aligned and timed with clk_core, so there are no clock groups
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg -period $cfg_period -waveform [list 0 [expr {$cfg_period / 2}]] [get_ports clk_cfg]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -17,6 +17,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# the SRAMs have a typical view only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
@@ -29,6 +30,9 @@ set_load 10 [all_outputs]
 if {![info exists ::env(WSS_TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # test_mode is static while the clocks run, so its paths through the reset bypass are not timed in the flow
+  set_false_path -from [get_ports test_mode]
 }
 
 set core [at_mean_arrival clk_core]
@@ -60,17 +64,17 @@ set_input_delay {*}$cfg -min 0 $axi_inputs
 set_output_delay {*}$cfg -max 940 $axi_outputs
 set_output_delay {*}$cfg -min 0 $axi_outputs
 
-# test pins; chain 15 holds the clk_cfg registers. test_mode is static while the clocks run.
+# test pins; chain 15 holds the clk_cfg registers. scan_en and test_mode settle before the clocks start.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in scan_in[$chain]
   lappend core_scan_out scan_out[$chain]
 }
-set_input_delay {*}$core -max 0 [get_ports test_mode]
-set_input_delay {*}$core -min 0 [get_ports test_mode]
-set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports [concat scan_en $core_scan_in]]
-set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max [expr {$core_period / 2}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$cfg -max [expr {$cfg_period / 2}] [get_ports {scan_in[15]}]

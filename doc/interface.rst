@@ -419,11 +419,11 @@ Thieves take entries from the head of a victim's deque, oldest first.
    * - Rule
      - Statement
    * - Idle
-     - Pool p is idle when ``STEAL_ENABLE[p]`` is 1, its deque and dispatch queue are empty, and no push to it is in flight
+     - Pool p is idle when ``STEAL_ENABLE[p]`` is 1, its deque and dispatch queue are empty, and no push is pending inside the pool. A job still in the submission unit's push queue for p does not end idleness
    * - Victim
      - An idle pool requests the pool with the largest count above ``STEAL_THRESHOLD``, taken from a snapshot of the eight counts made one cycle earlier. Ties go to the lowest pool number. A pool that is itself running a steal burst is never a victim
    * - Burst
-     - A request asks for L = min(``STEAL_BURST``, 254 - reservation) entries. L is added to the thief's allowance and each arrival takes one from it; the rest is returned when the request ends. A pool with L = 0 does not request. The two places held back cover the two jobs of a beat that may be taken for the pool at the edge at which the request starts
+     - A request asks for L = min(``STEAL_BURST``, 254 - reservation) entries. L is added to the thief's allowance and each arrival takes one from it; the rest is returned when the request ends. A pool with L = 0 does not request. The two places held back cover the pushes that the submission unit may hold for the pool (at most two) when the request starts
    * - Grant
      - Each victim grants one thief a cycle, round-robin among its requesters
    * - End

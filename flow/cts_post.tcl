@@ -69,6 +69,47 @@ set ::clock_tree_built 1
 source $::env(WSS_SDC_FILE)
 estimate_parasitics -placement
 
+# The two trees are built apart, and clk_cfg's is far shallower. Clock buffers ahead of its root bring its mean
+# arrival up to clk_core's, so that the crossings at the control registers see no skew of the trees.
+set slow [lindex $::env(CORNERS) 0]
+proc delay_clk_cfg {count index} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set port [$block findBTerm clk_cfg]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {max([$pin_box xMax], [[$block getCoreArea] xMin])}]
+  for {set n 0} {$n < $count} {incr n} {
+    set port_net [$port getNet]
+    set buffer [odb::dbInst_create $block $master clk_cfg_delay_$index]
+    set net [odb::dbNet_create $block clk_cfg_delay_net_$index]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  estimate_parasitics -placement
+  return $index
+}
+set added 0
+set step 0
+set gap [expr {[mean_clock_arrival clk_core $slow] - [mean_clock_arrival clk_cfg $slow]}]
+while {$gap > 12 && $added < 60} {
+  set count [expr {$step > 0 ? max(1, int(0.5 * $gap / $step)) : 2}]
+  set added [delay_clk_cfg $count $added]
+  set new_gap [expr {[mean_clock_arrival clk_core $slow] - [mean_clock_arrival clk_cfg $slow]}]
+  set step [expr {max(1.0, ($gap - $new_gap) / $count)}]
+  set gap $new_gap
+}
+utl::info FLW 973 [format "cts: %d buffers ahead of the clk_cfg tree, means %.1f and %.1f ps" $added \
+  [mean_clock_arrival clk_core $slow] [mean_clock_arrival clk_cfg $slow]]
+source $::env(WSS_SDC_FILE)
+
 repair_timing_helper -setup
 unset_dont_use $::env(WSS_HOLD_CELLS)
 repair_timing_helper -hold

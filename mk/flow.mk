@@ -50,6 +50,11 @@ place: flow-stamps
 
 cts: flow-stamps
 	$(FLOW_ORFS) cts
+	@cat $(FLOW_WORK)/reports/asap7/abacus_wss/base/cts_summary.rpt
+
+grt: flow-stamps
+	$(FLOW_ORFS) grt
+	@cat $(FLOW_WORK)/reports/asap7/abacus_wss/base/grt_summary.rpt
 
 route: flow-stamps
 	$(FLOW_ORFS) route
@@ -75,4 +80,4 @@ flow-early:
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
-.PHONY: flow-stamps synth floorplan place cts route final flow-settings flow-check flow-check-fails flow-early flow-clean
+.PHONY: flow-stamps synth floorplan place cts grt route final flow-settings flow-check flow-check-fails flow-early flow-clean

@@ -31,7 +31,7 @@ test: $(SIM_BINARY)
 			printf 'PASS %-40s %4d.%d s  %s\n' "$$name" $$((tenths / 10)) $$((tenths % 10)) "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 		else \
 			failed=$$((failed + 1)); \
-			printf 'FAIL %-40s %4d.%d s  %s\n' "$$name" $$((tenths / 10)) $$((tenths % 10)) "$$(grep -m1 'BENCH FAIL' $$log || echo "$$last")"; \
+			printf 'FAIL %-40s %4d.%d s  %s\n' "$$name" $$((tenths / 10)) $$((tenths % 10)) "$$(grep -m1 'BENCH FAIL\|%Error\|%Fatal' $$log || echo "$$last")"; \
 		fi; \
 	done < $(SIM_WORK)/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
@@ -42,7 +42,10 @@ sim-icarus: $(SIM_MODELS) $(SIM_RTL) tb/abacus_wss_xcheck_tb.sv
 	@mkdir -p $(SIM_WORK)/icarus
 	iverilog -g2012 -o $(SIM_WORK)/icarus/xcheck -s abacus_wss_xcheck_tb \
 		tb/abacus_wss_xcheck_tb.sv $(SIM_MODELS) $(SIM_RTL)
-	vvp -n $(SIM_WORK)/icarus/xcheck +period_ns=$(SIM_PERIOD) | tee $(SIM_WORK)/icarus/xcheck.log
-	@tail -1 $(SIM_WORK)/icarus/xcheck.log | grep -qx 'XCHECK PASS'
+	vvp -n $(SIM_WORK)/icarus/xcheck +period_ns=$(SIM_PERIOD) > $(SIM_WORK)/icarus/xcheck.log 2>&1
+	@grep -v '^tb/.*\$$finish called' $(SIM_WORK)/icarus/xcheck.log | tail -2
+	@! grep -q '^ERROR' $(SIM_WORK)/icarus/xcheck.log || \
+		{ echo "sim-icarus: assertions of the design failed:"; grep -A1 '^ERROR' $(SIM_WORK)/icarus/xcheck.log | head -12; exit 1; }
+	@grep -v '\$$finish called' $(SIM_WORK)/icarus/xcheck.log | tail -1 | grep -qx 'XCHECK PASS'
 
 .PHONY: test sim-icarus

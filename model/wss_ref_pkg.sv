@@ -133,6 +133,37 @@ package wss_ref_pkg;
     return effect;
   endfunction
 
+  // victims of one thief that steals until no pool is above the threshold, with the length of each burst;
+  // a burst that the threshold cuts short has a range of lengths because of grants in flight
+  function automatic void steal_plan(input int counts [POOLS], input int threshold, input int burst,
+                                     output int victims [$], output int least [$], output int most [$]);
+    int left [POOLS];
+    int victim;
+    left = counts;
+    victims.delete();
+    least.delete();
+    most.delete();
+    forever begin
+      victim = -1;
+      for (int p = 0; p < POOLS; p++)
+        if (left[p] > threshold && (victim < 0 || left[p] > left[victim]))
+          victim = p;
+      if (victim < 0)
+        return;
+      victims.push_back(victim);
+      if (left[victim] - burst >= threshold) begin
+        least.push_back(burst);
+        most.push_back(burst);
+        left[victim] -= burst;
+      end
+      else begin
+        least.push_back(left[victim] - threshold);
+        most.push_back(left[victim] - threshold + 2 < burst ? left[victim] - threshold + 2 : burst);
+        left[victim] = threshold;
+      end
+    end
+  endfunction
+
   class wss_random;
     bit [63:0] state;
 
@@ -347,6 +378,7 @@ package wss_ref_pkg;
     endfunction
 
     // completion transfer; returns 1 when it releases
+    // completions of both links are applied in transfer order, link 0 first within an edge
     function bit complete(int link, bit [47:0] data, longint now);
       int w;
       int decrement;

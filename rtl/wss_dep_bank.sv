@@ -113,7 +113,7 @@ module wss_dep_bank (
     read_collision <= start_valid & write_enable & (write_address == start_address);
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (!rst && stage_valid)
       assert (!read_collision || stage_forward);
   end

@@ -108,7 +108,7 @@ module wss_dep_link (
       ready_q <= skid_room & release_room;
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (!rst)
       assert (!(capture_good && remaining == 2'(DEPTH)));
   end

@@ -196,7 +196,7 @@ module wss_dep_release
   end
 
   // a release always finds its slot
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (!rst) begin
       assert (holding == waiting);
       assert (!(bank_release[0] && allocate0 == '0));

@@ -215,7 +215,7 @@ module wss_submit
     assign push_valid[p] = count != 2'd0;
     assign push_desc[p]  = entry0;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
       if (!rst)
         assert (remaining + 2'(write0) + 2'(write1) <= 2'd2 && !(remaining == 2'd2 && (write0 || write1)));
     end

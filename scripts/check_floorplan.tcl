@@ -81,12 +81,14 @@ foreach inst [$block getInsts] {
 verdict keepouts [expr {$intruders == 0 && [llength $keepouts] == 10}] \
   "[llength $keepouts] macros, $intruders cells inside a $settings(WSS_MACRO_HALO) um halo$example"
 
-set eighth [expr {[$die dx] / 8.0}]
+set core_eighth [expr {[$core dx] / 8.0}]
 set wrong {}
 foreach entry $srams {
   lassign $entry pool inst
   set box [$inst getBBox]
-  if {[$inst getOrient] ne "R0" || [$box xMin] < $pool * $eighth || [$box xMax] > ($pool + 1) * $eighth} {
+  set x0 [expr {[$box xMin] - [$core xMin]}]
+  set x1 [expr {[$box xMax] - [$core xMin]}]
+  if {[$inst getOrient] ne "R0" || $x0 < $pool * $core_eighth || $x1 > ($pool + 1) * $core_eighth} {
     lappend wrong "pool $pool [$inst getOrient]"
   }
 }
@@ -105,6 +107,7 @@ if {[llength $banks] == 2} {
 verdict counter_banks $facing "two banks flush with the north core edge, pins facing each other"
 
 # pins
+set eighth [expr {[$die dx] / 8.0}]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
 proc edge_of {bterm} {

@@ -1,0 +1,50 @@
+# the test command of the README: what CI runs on every landing
+CHECK_LOG = $(BUILD)/check
+CHECK_SIGNOFF = signoff/abacus_wss.toml
+
+CHECK_STEPS = unit-xbar unit-csr unit-dep unit-pool bench icarus signoff-function \
+              synth place floorplan-targets floorplan-targets-fail signoff-early
+
+unit-xbar:
+	sh tests/xbar/run.sh
+
+unit-csr:
+	sh tests/csr/run.sh
+
+unit-dep:
+	sh tests/dep/run.sh
+
+unit-pool:
+	$(MAKE) -C tests/pool sim DEPTH=8 CYCLES=50000
+
+unit-tests: unit-xbar unit-csr unit-dep unit-pool
+
+bench: test
+
+icarus: sim-icarus
+
+signoff-function:
+	signoff run $(CHECK_SIGNOFF) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/function
+
+floorplan-targets: flow-check
+
+floorplan-targets-fail: flow-check-fails
+
+signoff-early:
+	signoff run $(CHECK_SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
+
+# every step runs, and the closing line counts them
+check:
+	@mkdir -p $(CHECK_LOG)
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+		if $(MAKE) --no-print-directory $$step > $(CHECK_LOG)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); echo "PASS $$step"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$step (log: $(CHECK_LOG)/$$step.log)"; tail -15 $(CHECK_LOG)/$$step.log; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: unit-xbar unit-csr unit-dep unit-pool unit-tests bench icarus signoff-function floorplan-targets floorplan-targets-fail signoff-early check
