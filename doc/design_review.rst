@@ -37,7 +37,7 @@ Runs are those of the top-level bench (``make test``), named by their plusargs.
      - Pool 5 holds 256 entries. A release for pool 5 waits at the head of the release queue, the queue fills and ``cpl_ready`` falls. An engine that cannot post its completion takes no job, so pool 5 never drains.
      - serious
      - Each pool reserves room for the successors armed for it. A submission is taken only while count plus reservation stays below 256.
-     - test=dep: a pool filled to its limit with successors armed for it while completions arrive. The completion links never wait on the pool.
+     - test=dependency: a pool filled to its limit with successors armed for it while completions arrive. The completion links never wait on the pool.
    * - R5
      - After an odd number of commands the clk_cfg toggle and the clk_core copy are both 1. ``rst_cfg_n`` alone clears the toggle and clk_core sees an edge, so a command runs that nobody wrote. A reset of clk_core alone, or a write taken during it, repeats or loses a command.
      - serious
@@ -52,7 +52,7 @@ Runs are those of the top-level bench (``make test``), named by their plusargs.
      - Release queue with two free entries and its head blocked. ``cpl_ready`` was set a cycle earlier, so both links deliver at two edges, each reaching zero. Four releases arrive for two entries and two successors are dropped.
      - moderate
      - ``cpl_ready`` is set only while the release queue has room for every release in the pipeline and for two more edges of completions.
-     - Dependency protocol model. test=dep: both links at full rate, every completion releasing, with the release queue held full by a busy pool.
+     - Dependency protocol model. test=dependency: both links at full rate, every completion releasing, with the release queue held full by a busy pool.
    * - R8
      - The kit's fakeram_256x64 model ORs each write into the old word and returns unknown data after a cycle without a read, so the first pop from the ring returns a wrong or unknown descriptor. The fakeregfile_128x64 model has the wrong ports.
      - moderate
@@ -72,17 +72,17 @@ Runs are those of the top-level bench (``make test``), named by their plusargs.
      - All 256 counter words are armed with successors for pool 0, which is empty. Its count plus reservation is 256, so the next job for pool 0 waits, and its completion is what would release the successors. The submission link hangs.
      - serious
      - A job is also taken when its pool's deque is empty, no push to it is in flight and its dispatch queue has a free entry, since it then uses no deque entry.
-     - test=dep: 256 words armed for one empty pool, then a job for it, which must be taken and dispatched.
+     - test=dependency: 256 words armed for one empty pool, then a job for it, which must be taken and dispatched.
    * - C3
      - A set-up needs a word index, a count, a 56-bit successor and a kind, at least 73 bits, but a lane carries 64. No encoding delivers an arbitrary word.
      - serious
      - A set-up fills a whole beat. Lane 0 holds the kind, word and count, and lane 1 holds the successor as a job descriptor.
-     - test=dep and the random runs use two-lane set-ups. Format errors of set-ups in test=errors.
+     - test=dependency and the random runs use two-lane set-ups. Format errors of set-ups in test=errors.
    * - C4
      - Word 5 is armed for pool 2. A second set-up of word 5 overwrites it, and the first successor's reservation is never returned. A set-up with count 0 leaks in the same way. After 256 such events the pool takes nothing.
      - moderate
      - A set-up reads its word first. If the word is armed it is refused, counted in ERR_SETUP, and its reservation is returned. A count of 0 is a format error.
-     - test=dep: set-up on an armed word, with POOL_STATUS showing the reservation returned. test=errors: set-up with count 0.
+     - test=dependency: set-up on an armed word, with POOL_STATUS showing the reservation returned. test=errors: set-up with count 0.
    * - C5
      - Pool 0 is empty with 250 successors armed. It steals a burst of 12 and holds 8 of them in its deque while its engine is busy, so count plus reservation is 258 and a later release finds the pool full.
      - serious

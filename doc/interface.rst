@@ -340,6 +340,13 @@ pool and disarms the word.
 
 The two links are independent.
 Each is served in its own order.
+Completions of the two links transferred in one cycle are applied link 0
+first.
+Between completions of different links transferred in different cycles the
+order is free, because a completion that loses its bank to the other link
+waits in its link's buffer.
+A completion is applied, and its release is on its way to the pool, within 8
+cycles of its transfer while its link's buffer holds nothing older.
 ``cpl0_ready`` and ``cpl1_ready`` depend only on the room in the dependency
 unit, never on how full a pool is.
 
@@ -552,7 +559,8 @@ transfer and ``axi_rvalid``.
      - AXI accesses answered with SLVERR
 
 Every counter is 32 bits and wraps.
-Each counts every event of a cycle, up to eight at once.
+Each counts every event of a cycle, up to eight at once, and shows it no later
+than 4 cycles after the event.
 The counters from JOBS_SUBMITTED to ERR_COMPLETION live in clk_core.
 CLEAR_COUNTERS sets them to zero, and events in the cycle in which the clear
 acts are not counted.
@@ -570,7 +578,11 @@ when:
 * a write would leave STEAL_THRESHOLD above 256 or STEAL_BURST outside 1 to D.
 
 Other accesses get ``OKAY``.
-A write with no strobe set changes nothing and gets ``OKAY``.
+The address and read-only rules apply whatever the strobes, so a write to a
+read-only or absent register gets ``SLVERR`` even with no strobe set.
+A write to a writable register with no strobe set changes nothing and gets
+``OKAY``.
+A read answered with ``SLVERR`` returns zero data.
 A read of COMMAND returns 0.
 
 Commands

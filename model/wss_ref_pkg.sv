@@ -666,6 +666,7 @@ package wss_ref_pkg;
     int empty_lane_percent;
     int completion_error_percent;
     int armed_limit;
+    int rearm_percent;
     bit [7:0] job_pools;
 
     function new(wss_model model, longint seed);
@@ -677,6 +678,7 @@ package wss_ref_pkg;
       empty_lane_percent = 15;
       completion_error_percent = 10;
       armed_limit = 48;
+      rearm_percent = 15;
       job_pools = 8'hFF;
     endfunction
 
@@ -768,7 +770,7 @@ package wss_ref_pkg;
     function bit setup_for(longint now, output bit [127:0] beat);
       int w;
       bit armed_ok;
-      armed_ok = rng.chance(15);
+      armed_ok = rng.chance(rearm_percent);
       for (int attempt = 0; attempt < 8; attempt++) begin
         w = rng.range(0, WORDS - 1);
         if (!model.word_quiet(w, now))

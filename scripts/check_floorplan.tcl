@@ -264,6 +264,9 @@ dict for {clock values} $lengths {
   }
   lappend balance [format "%s %d chains, longest %d, mean %.0f" $clock [llength $values] $longest $mean]
 }
+if {[dict exists $lengths clk_cfg] && [llength [dict get $lengths clk_cfg]] != $settings(WSS_SCAN_CFG_CHAINS)} {
+  lappend problems "[llength [dict get $lengths clk_cfg]] clk_cfg chains, expected $settings(WSS_SCAN_CFG_CHAINS)"
+}
 if {$chained != $scan_flops} {
   lappend problems "$chained of $scan_flops scan flops on chains"
 }

@@ -1689,14 +1689,15 @@ package wss_bench_pkg;
       for (int p = 0; p < POOLS; p++)
         check_pool_status(p, DEQUE_ENTRIES - reserved[p], reserved[p], "pools at their limit");
       fence(0);
-      stim.setup_percent = 20;
+      stim.setup_percent = 25;
+      stim.rearm_percent = 50;
       stim.armed_limit = 200;
       stim.completion_error_percent = 5;
       set_ready(8'hFF, 20);
       reg_write(REG_STEAL_ENABLE, 32'h0F);
       put_feed_depth(2);
       put_feed_mode(FEED_RANDOM);
-      for (int round = 0; round < 24; round++) begin
+      for (int round = 0; round < 40; round++) begin
         step(bench_rng.range(20, 120));
         axi_read_raw(REG_POOL_STATUS + 12'(4 * (round % POOLS)), 0, result);
         count = int'(result.data[8:0]);
@@ -1707,6 +1708,7 @@ package wss_bench_pkg;
       put_feed_mode(FEED_OFF);
       reg_write(REG_STEAL_ENABLE, 32'h0);
       stim.setup_percent = 8;
+      stim.rearm_percent = 15;
       stim.armed_limit = 48;
       stim.completion_error_percent = 10;
       drain("pools at their limit", 40000);

@@ -1,0 +1,41 @@
+Runs
+====
+
+One line for each run that decided something.
+Slack is at SS for setup and FF for hold, in ps, with uncertainty and 5% derates,
+from the flow's own report at that stage.
+Area is standard cells with taps, without the 6,180 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial-depth
+     - e3a0297
+     - synthesis at D = 12 and D = 8
+     -
+     -
+     -
+     -
+     -
+     - 9,573 and 8,163
+     - trial_depth.rst
+   * - flow-d8
+     - e8c6299
+     - global route
+     - +0.3
+     - 0
+     - +11.9
+     - 0
+     - not run
+     - 11,392
+     - flow_d8.rst
