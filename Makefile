@@ -7,6 +7,6 @@ NUM_CORES ?= 8
 include $(sort $(wildcard mk/*.mk))
 
 help:
-	@echo "targets: test model synth place route final signoff views clean"
+	@echo "targets: check test model synth place cts route final signoff"
 
 .PHONY: help

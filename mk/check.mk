@@ -48,3 +48,10 @@ check:
 	[ $$failed -eq 0 ]
 
 .PHONY: unit-xbar unit-csr unit-dep unit-pool unit-tests bench icarus signoff-function floorplan-targets floorplan-targets-fail signoff-early check
+
+# the whole sign-off: every stage from a clean build, the command, then the project's own checks
+signoff: final
+	signoff run $(CHECK_SIGNOFF) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sim-icarus flow-check
+
+.PHONY: signoff

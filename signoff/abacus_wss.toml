@@ -48,3 +48,25 @@ max = 6
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 6
+
+# scan ports in functional mode: the chip's test logic is registered on both sides, with half a period each way
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# clocks, resets and test pins
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

@@ -68,6 +68,11 @@ package wss_bench_pkg;
     longint port_edge [POOLS][$];
     longint release_watch_word = -1;
     longint release_watch_edge = -1;
+    bit ready_follows_beat = 0;
+    longint pop_offers [POOLS] = '{default: 0};
+    longint pop_misses [POOLS] = '{default: 0};
+    longint sub_stalls = 0;
+    longint cpl_stalls = 0;
 
     // windows in which the ports must be closed by a reset
     bit core_hold_checks = 1;
@@ -182,6 +187,10 @@ package wss_bench_pkg;
       release_watch_word = value;
     endfunction
 
+    function void put_ready_follows_beat(bit value);
+      ready_follows_beat = value;
+    endfunction
+
     function void put_watchdog_limit(longint value);
       watchdog_limit = value;
     endfunction
@@ -250,6 +259,15 @@ package wss_bench_pkg;
         end
       for (int c = 0; c < POOLS; c++)
         drv_disp_ready[c] = bench_rng.chance(ready_percent[c]);
+
+      // a pool named in the offered beat gets its push, every other pool a pop
+      if (ready_follows_beat) begin
+        drv_disp_ready = '1;
+        if (drv_sub_valid)
+          for (int lane = 0; lane < 2; lane++)
+            if (drv_sub_data[64*lane+62 +: 2] == 2'b01)
+              drv_disp_ready[drv_sub_data[64*lane+59 +: 3]] = 1'b0;
+      end
     endfunction
 
     function automatic void sample_outputs();
@@ -277,6 +295,18 @@ package wss_bench_pkg;
         disp_fire[c] = agent_on && vif.disp_valid[c] && drv_disp_ready[c];
       end
       sub_ready_seen = vif.sub_ready;
+      if (agent_on) begin
+        for (int c = 0; c < POOLS; c++)
+          if (drv_disp_ready[c]) begin
+            pop_offers[c]++;
+            if (!vif.disp_valid[c])
+              pop_misses[c]++;
+          end
+        if (drv_sub_valid && !vif.sub_ready)
+          sub_stalls++;
+        if ((drv_cpl_valid[0] && !vif.cpl0_ready) || (drv_cpl_valid[1] && !vif.cpl1_ready))
+          cpl_stalls++;
+      end
       if (core_busy && next_edge > core_quiet_until && vif.sub_ready) begin
         core_busy = 0;
         core_ready_edge = next_edge;
@@ -854,81 +884,90 @@ package wss_bench_pkg;
       put_release_watch_word(-1);
     endtask
 
-    // cycles after the start edge in which every port transferred
-    function automatic longint busy_run(longint start);
-      longint shortest;
-      longint run;
-      int first;
-      shortest = NEVER;
-      for (int c = 0; c < POOLS; c++) begin
-        first = 0;
-        while (first < port_edge[c].size() && port_edge[c][first] <= start)
-          first++;
-        run = 0;
-        while (first + run < port_edge[c].size() && port_edge[c][first + run] == start + 1 + run)
-          run++;
-        if (run < shortest)
-          shortest = run;
-      end
-      return shortest;
-    endfunction
-
     task automatic test_workload();
-      bit [63:0] list [$];
       longint start_sub [POOLS];
       longint start_disp [POOLS];
       longint start_from [POOLS];
       longint start_to [POOLS];
       longint start_rel [POOLS];
+      longint start_offers [POOLS];
+      longint start_misses [POOLS];
+      longint start_stalls;
+      longint offers;
+      longint misses;
       longint ops;
       longint least;
       longint window;
       longint latency;
       longint steal_worst;
       longint release_worst;
-      longint window_start;
-      int least_pool;
+      int count;
+      int reservation;
+      int prefill;
 
-      // prefill past the head cache, nothing dispatched
+      // prefill two entries short of the limit, so that the first pushes of the window are taken
+      prefill = DEQUE_ENTRIES - 2;
       set_ready(8'hFF, 0);
-      for (int round = 0; round < DEQUE_ENTRIES + DISPATCH_ENTRIES; round++)
+      for (int round = 0; round < prefill + DISPATCH_ENTRIES; round++)
         for (int pair = 0; pair < POOLS / 2; pair++)
           sub_queue.push_back(stim.job_beat(2 * pair, 2 * pair + 1));
       settle(40);
       for (int p = 0; p < POOLS; p++)
-        check_pool_status(p, DEQUE_ENTRIES, 0, "workload prefill");
+        check_pool_status(p, prefill, 0, "workload prefill");
 
-      // measured window
+      // measured window, two pools pushed and six popped in each cycle
+      // Every pool loses half an entry a cycle, so the window must stay below twice the prefill.
+      window = 500;
       put_feed_pools(8'hFF);
       put_feed_depth(4);
       put_feed_mode(FEED_PAIRS);
-      window = 500;
+      step(2);
       for (int p = 0; p < POOLS; p++) begin
         start_sub[p] = sub_jobs[p];
         start_disp[p] = dispatches[p];
         start_from[p] = stolen_from[p];
         start_to[p] = stolen_to[p];
         start_rel[p] = released_to[p];
+        start_offers[p] = pop_offers[p];
+        start_misses[p] = pop_misses[p];
       end
-      window_start = vif.cycle;
-      set_ready(8'hFF, 100);
+      start_stalls = sub_stalls;
+      put_ready_follows_beat(1);
       step(int'(window));
+      put_ready_follows_beat(0);
+      put_feed_mode(FEED_OFF);
+      set_ready(8'hFF, 0);
+
       least = NEVER;
-      least_pool = 0;
       for (int p = 0; p < POOLS; p++) begin
+        offers = pop_offers[p] - start_offers[p];
+        misses = pop_misses[p] - start_misses[p];
         ops = (sub_jobs[p] - start_sub[p]) + (released_to[p] - start_rel[p]) + (dispatches[p] - start_disp[p]) +
               (stolen_from[p] - start_from[p]) + (stolen_to[p] - start_to[p]);
-        $display("workload pool %0d: %0d pushes, %0d dispatches, %0d stolen from it, %0d stolen by it",
-                 p, sub_jobs[p] - start_sub[p], dispatches[p] - start_disp[p], stolen_from[p] - start_from[p],
+        $display("workload pool %0d: %0d pushes, %0d pops offered, %0d dispatches, %0d stolen from it, %0d stolen by it",
+                 p, sub_jobs[p] - start_sub[p], offers, dispatches[p] - start_disp[p], stolen_from[p] - start_from[p],
                  stolen_to[p] - start_to[p]);
-        if (ops < least) begin
+        if (misses != 0)
+          bench_fail($sformatf("workload: pool %0d had no job on its port in %0d of the %0d cycles with disp_ready high",
+                               p, misses, offers));
+        if (offers + (sub_jobs[p] - start_sub[p]) < window)
+          bench_fail($sformatf("workload: pool %0d was offered %0d operations in a window of %0d cycles", p,
+                               offers + (sub_jobs[p] - start_sub[p]), window));
+        if (ops < least)
           least = ops;
-          least_pool = p;
-        end
       end
+      if (sub_stalls != start_stalls)
+        bench_fail($sformatf("workload: the submission link waited in %0d cycles of the window", sub_stalls - start_stalls));
       $display("FIGURE pool_ops_per_kcycle %0d", least * 1000 / window);
-      $display("workload: every port dispatched in each of the first %0d cycles of the window", busy_run(window_start));
-      put_feed_mode(FEED_OFF);
+
+      // the deques were never emptied, so every offered pop found a job
+      wait_links_idle(100, "workload window end");
+      for (int p = 0; p < POOLS; p++) begin
+        read_pool_status(p, count, reservation);
+        if (count == 0)
+          bench_fail($sformatf("workload: pool %0d deque empty at the end of the window", p));
+      end
+      $display("workload: window of %0d cycles, every pool offered a push or a pop in each, no deque emptied", window);
       drain("workload drain");
       check_empty("workload drain");
       check_counters("workload drain", 0);
@@ -1323,6 +1362,106 @@ package wss_bench_pkg;
       $display("round robin: every victim alternated between three thieves");
     endtask
 
+    // every other pool, or a scattered set, on one victim: each window of as many head entries as thieves
+    // holds every thief once
+    task automatic steal_rotation(input int victim, input bit [7:0] thieves);
+      bit [63:0] list [$];
+      int takers;
+      int taker [$];
+      int share [POOLS];
+      bit [7:0] window;
+      takers = $countones(thieves);
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      reg_write(REG_STEAL_THRESHOLD, 32'd16);
+      reg_write(REG_STEAL_BURST, 32'(HEAD_CACHE_DEPTH));
+      set_ready(8'hFF, 0);
+      fill_pool(victim, DISPATCH_ENTRIES + takers * HEAD_CACHE_DEPTH + 30, list);
+      settle(10);
+      set_ready(thieves, 100);
+      reg_write(REG_STEAL_ENABLE, 32'(thieves));
+      step(takers * HEAD_CACHE_DEPTH + 40);
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      drain("rotation");
+      share = '{default: 0};
+      for (int i = DISPATCH_ENTRIES; i < DISPATCH_ENTRIES + takers * HEAD_CACHE_DEPTH; i++) begin
+        taker.push_back(model.jobs[list[i]].port);
+        if (!thieves[taker[$]])
+          bench_fail($sformatf("rotation: head entry %0d of pool %0d went to port %0d", i, victim, taker[$]));
+        share[taker[$]]++;
+      end
+      for (int i = 0; i + takers <= taker.size(); i++) begin
+        window = '0;
+        for (int k = 0; k < takers; k++)
+          window[taker[i + k]] = 1'b1;
+        if (window != thieves)
+          bench_fail($sformatf("rotation: pool %0d head entries %0d to %0d went to ports %b, expected %b", victim, i,
+                               i + takers - 1, window, thieves));
+      end
+      for (int c = 0; c < POOLS; c++)
+        if (thieves[c] && share[c] != HEAD_CACHE_DEPTH)
+          bench_fail($sformatf("rotation: pool %0d gave %0d of its first %0d head entries to port %0d", victim, share[c],
+                               takers * HEAD_CACHE_DEPTH, c));
+      $display("rotation on pool %0d, thieves %b: %s", victim, thieves, join_ints(taker));
+    endtask
+
+    // thief 3 against the largest pool in every position, with ties and pools at the threshold
+    task automatic steal_choice_thief3();
+      int counts [POOLS];
+      for (int top = 0; top < POOLS; top++) begin
+        if (top == 3)
+          continue;
+        for (int p = 0; p < POOLS; p++)
+          counts[p] = p == 3 ? 0 : 16 + (p * 5 + top * 3) % 7;
+        counts[top] = 27;
+        counts[(top + 5) % POOLS == 3 ? (top + 6) % POOLS : (top + 5) % POOLS] = 26;
+        victim_choice(3, counts);
+      end
+      counts = '{30, 16, 30, 0, 17, 30, 16, 29};
+      victim_choice(3, counts);
+      counts = '{16, 16, 17, 0, 16, 40, 40, 16};
+      victim_choice(3, counts);
+      counts = '{0, 0, 0, 0, 0, 0, 0, 19};
+      victim_choice(3, counts);
+      counts = '{22, 0, 0, 0, 0, 0, 0, 22};
+      victim_choice(3, counts);
+    endtask
+
+    // thief 3 turns idle while pool 6 is still in a burst and holds more than every candidate;
+    // pool 6 must be passed over for the largest candidate, pool 1
+    task automatic steal_choice_past_burst();
+      bit [63:0] list [$];
+      bit [63:0] own;
+      int start;
+      int waited;
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      reg_write(REG_STEAL_THRESHOLD, 32'd0);
+      reg_write(REG_STEAL_BURST, 32'(HEAD_CACHE_DEPTH));
+      set_ready(8'hFF, 0);
+      fill_pool(1, DISPATCH_ENTRIES + 45, list);
+      fill_pool(5, DISPATCH_ENTRIES + 3, list);
+      submit_job(3, own);
+      settle(20);
+      set_ready(8'b1001_0101, 100);
+      start = port_log[3].size();
+      reg_write(REG_STEAL_ENABLE, 32'b1101_1101);
+      for (int i = 0; i < 30; i++)
+        sub_queue.push_back(stim.job_beat(6, 6));
+      step(28);
+      set_ready(8'(1 << 3), 100);
+      waited = 0;
+      while (port_log[3].size() < start + 2) begin
+        step();
+        waited++;
+        if (waited > 300)
+          bench_fail("past a burst: pool 3 took nothing");
+      end
+      if (pool_of(port_log[3][start + 1]) != 1)
+        bench_fail($sformatf("past a burst: pool 3 stole first from pool %0d, expected pool 1", pool_of(port_log[3][start + 1])));
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      drain("past a burst");
+      reg_write(REG_STEAL_THRESHOLD, 32'd16);
+    endtask
+
     task automatic steal_enable_threshold();
       bit [63:0] list [$];
       bit [63:0] job;
@@ -1481,6 +1620,14 @@ package wss_bench_pkg;
       clear_counters_quiet();
       steal_choice();
       steal_round_robin();
+      steal_rotation(2, 8'b1111_1011);
+      steal_rotation(2, 8'b1010_1001);
+      steal_rotation(2, 8'b0101_0010);
+      for (int victim = 0; victim < POOLS; victim++)
+        if (victim != 2)
+          steal_rotation(victim, ~8'(1 << victim));
+      steal_choice_thief3();
+      steal_choice_past_burst();
       steal_enable_threshold();
       steal_burst_length(1, 0);
       steal_burst_length(5, 0);
@@ -1730,12 +1877,160 @@ package wss_bench_pkg;
       end
     endtask
 
+    // the room rule at count + reservation = 255 and 256, for a set-up as well as a job
+    task automatic dep_limit_edge(input int p, input int armed);
+      bit [63:0] list [$];
+      bit [63:0] successor;
+      bit [63:0] taken;
+      bit [63:0] waiting;
+      int full;
+      int other;
+      int start;
+      other = (p + 1) % POOLS;
+      full = DEQUE_ENTRIES - armed;
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      set_ready(8'hFF, 0);
+      for (int w = 0; w < armed; w++)
+        arm_word(2 * w + p % 2, 1, p, successor);
+      fill_pool(p, full - 1 + DISPATCH_ENTRIES, list);
+      fence(other);
+      settle(10);
+      check_pool_status(p, full - 1, armed, "one below the limit");
+      submit_job(p, taken);
+      settle(10);
+      check_pool_status(p, full, armed, "job taken at 255");
+      submit_job(p, waiting);
+      arm_word(255, 1, p, successor);
+      settle(20);
+      check_pool_status(p, full, armed, "job waiting at 256");
+
+      // one pop lets the job in, the set-up behind it still waits
+      start = port_log[p].size();
+      set_ready(8'(1 << p), 100);
+      while (port_log[p].size() == start)
+        step();
+      set_ready(8'(1 << p), 0);
+      settle(20);
+      check_pool_status(p, full, armed, "job taken after one pop");
+
+      // a release keeps the sum at 256
+      send_completion(p % 2, p % 2, 1);
+      settle(20);
+      check_pool_status(p, full + 1, armed - 1, "release at the limit");
+      set_ready(8'(1 << p), 100);
+      while (port_log[p].size() < start + 2)
+        step();
+      set_ready(8'(1 << p), 0);
+      settle(20);
+      check_pool_status(p, full, armed, "set-up taken after one pop");
+      drain("room at the limit");
+      check_empty("room at the limit");
+    endtask
+
+    // a pool at its limit while both links release into it at full rate, set-ups are taken and refused,
+    // its owner pops and a thief steals from it; the release queue backs up with either parity of releases in flight
+    task automatic dep_limit_churn(input int p);
+      bit [63:0] list [$];
+      bit [63:0] successor;
+      bit [47:0] order [2][$];
+      bit [47:0] data;
+      int thief;
+      int single;
+      int double;
+      int held;
+      int fresh;
+      int armed;
+      int count;
+      int reservation;
+      int swap;
+      longint stalls;
+      longint refused;
+      longint stolen;
+      axi_result_t result;
+      thief = (p + 3) % POOLS;
+      single = 80;
+      double = 40;
+      held = 16;
+      armed = single + double + held;
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      reg_write(REG_STEAL_THRESHOLD, 32'd16);
+      reg_write(REG_STEAL_BURST, 32'(HEAD_CACHE_DEPTH));
+      set_ready(8'hFF, 0);
+      for (int w = 0; w < armed; w++)
+        arm_word(w, w < single ? 1 : w < single + double ? 2 : 200, p, successor);
+      fill_pool(p, DEQUE_ENTRIES - armed - 1 + DISPATCH_ENTRIES, list);
+      fence(thief);
+      settle(10);
+      check_pool_status(p, DEQUE_ENTRIES - armed - 1, armed, "churn start");
+
+      // completions on the bank of their link, shuffled, so that one or two releases are in flight
+      for (int w = 0; w < single + double; w++) begin
+        order[w % 2].push_back(completion_data(w, 1));
+        if (w >= single)
+          order[w % 2].push_back(completion_data(w, 1));
+      end
+      for (int link = 0; link < 2; link++)
+        for (int i = order[link].size() - 1; i > 0; i--) begin
+          swap = bench_rng.range(0, i);
+          data = order[link][i];
+          order[link][i] = order[link][swap];
+          order[link][swap] = data;
+        end
+
+      // jobs, refused set-ups on the held words and new set-ups on free words
+      fresh = armed;
+      for (int i = 0; i < 90; i++)
+        case (bench_rng.range(0, 5))
+          0: sub_queue.push_back(setup_beat(single + double + bench_rng.range(0, held - 1), 1, p, stim.new_successor()));
+          1: begin
+            if (fresh < WORDS - 1)
+              arm_word(fresh++, 1, p, successor);
+          end
+          2: sub_queue.push_back(stim.job_beat(p, bench_rng.range(0, 1) ? p : -1));
+          default: sub_queue.push_back(stim.job_beat(p, -1));
+        endcase
+
+      stalls = cpl_stalls;
+      refused = model.counter[ERR_SETUP];
+      stolen = stolen_to[thief];
+      set_ready(8'(1 << thief), 100);
+      set_ready(8'(1 << p), 50);
+      reg_write(REG_STEAL_ENABLE, 32'(1 << thief));
+      for (int link = 0; link < 2; link++)
+        foreach (order[link][i]) begin
+          stim.note_queued(order[link][i]);
+          cpl_queue[link].push_back(order[link][i]);
+        end
+      while (!links_idle()) begin
+        axi_read_raw(REG_POOL_STATUS + 12'(4 * p), 0, result);
+        count = int'(result.data[8:0]);
+        reservation = int'(result.data[24:16]);
+        if (count + reservation > DEQUE_ENTRIES)
+          bench_fail($sformatf("churn: pool %0d holds %0d entries with %0d reserved", p, count, reservation));
+        if (vif.cycle > watchdog_limit - 1000)
+          bench_fail("churn: links still busy");
+      end
+      stalls = cpl_stalls - stalls;
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      drain("churn", 40000);
+      $display("churn on pool %0d: %0d set-ups taken, %0d refused, %0d stolen by pool %0d, completions held in %0d cycles",
+               p, fresh - armed, model.counter[ERR_SETUP] - refused, stolen_to[thief] - stolen, thief, stalls);
+      if (stalls == 0)
+        bench_fail("churn: the completion links never waited on the release queue");
+      check_empty("churn");
+      check_counters("churn", 0);
+    endtask
+
     task automatic test_dependency();
       dep_basic();
       dep_full_pool();
       dep_all_words();
       dep_release_pressure();
       dep_limit_stress();
+      for (int p = 0; p < POOLS; p++)
+        dep_limit_churn(p);
+      for (int p = 0; p < POOLS; p++)
+        dep_limit_edge(p, 40 + 11 * p);
       check_counters("dependency end", 0);
     endtask
 
@@ -2253,11 +2548,11 @@ package wss_bench_pkg;
           test_deque();
         end
         "steal": begin
-          put_watchdog_limit(60000);
+          put_watchdog_limit(100000);
           test_steal();
         end
         "dependency": begin
-          put_watchdog_limit(40000);
+          put_watchdog_limit(80000);
           test_dependency();
         end
         "errors": begin

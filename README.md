@@ -18,11 +18,65 @@ floorplan, power). The review of the plan is in
 
 ## Targets and results
 
-FIGURES
+Figures come from the runs named, on the RTL of the commit given in
+[runs/runs.rst](runs/runs.rst). None of them is a sign-off figure yet: the
+flow's own reports are estimates before extraction, and the macros have only a
+typical timing view.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk_core setup at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | WNS +0.3 ps, TNS 0 at global route | flow-d8 |
+| Hold at FF | met, 8 ps uncertainty | +11.9 ps at global route | flow-d8 |
+| clk_cfg | 425 MHz, edge-aligned, synchronous | timed in the same SDC, no violation at global route | flow-d8 |
+| Cell count | about 50,000, head-cache depth 8 to 16 | 56,674 at depth 8 (66,116 at 12), buffers and ties aside | trial-depth |
+| Outline | 1.4:1, long edges north and south | core 200.4 x 142.8 um (1.40:1) | flow-d8 |
+| Starting utilization | 52% | 52% at the floorplan; 61.4% after repair at global route | flow-d8 |
+| SLVT share | at most 28% of cells | 5.2% | flow-d8 |
+| Routing congestion | no overflow before detailed route | 0 overflow, M2 39% and M3 41% used | flow-d8 |
+| Pool throughput | `pool_ops_per_kcycle` at least 1000 | 1014 (see Status for the window) | bench test=workload |
+| Steal latency | at most 6 cycles | 6 | bench test=workload |
+| Release latency | at most 6 cycles | 6 | bench test=workload |
+| Static IR drop | 3% per rail | not measured yet | |
+| DRC, LVS, antennas | no error beyond a stock block's | not run yet | |
+| RC fit | 500 worst paths within 5% of extracted delay | not done yet | |
+| Stage margins | set from the measured drop to the next stage | not done yet | |
 
 ## Status
 
-STATUS
+The block is **not signed off**. No full `signoff run` has been made.
+
+Closed:
+- Interface specification, plan with derived sizes, and the review table of
+  the plan (R1 to R8, the crossbar note and the second-round cases C1 to C5).
+- Both Murphi protocol models pass (`make model`), and their three findings are
+  in the plan.
+- Full RTL at depth 8. Every unit has a unit test, and the whole design lints.
+- The top-level bench passes all 11 runs on RTL. `signoff run --only
+  lock,design,bench,coverage` passes (coverage at least 90% of lines and
+  branches).
+- The flow reaches global route with timing met and no overflow.
+  `signoff run --early` on the placed database passes (SIGNOFF PARTIAL).
+
+Open:
+- Mutants: 23 of 30 caught against a bar of 26 (pending row in
+  signoff/pending). One survivor, pool 6's SRAM write enable stuck at 1, has no
+  effect at the ports, because the macro returns the old word on a write.
+- The workload window: the bench fills every pool and then offers pushes and
+  pops, but the pools run dry before the end of the 500-cycle window, so not
+  every cycle of the window offers each pool an operation. The figure of 1014
+  rests on that window.
+- Each protocol-model counterexample in tests/cases/ is covered by a related
+  directed case of the bench, but no bench case is written one to one for each.
+- The steal and release latencies are exactly at their bound of 6 cycles, with
+  no margin.
+- Random power-up states are tested only by sign-off's gate-level runs. The
+  RTL's assertions cannot tell an unreachable power-up state from a fault, so
+  the RTL reset runs start from random traffic instead.
+- Detailed routing, GDS, the hand-off views (LEF, Liberty, SPEF), the full
+  sign-off run, the scan-shift simulation through every chain, IR drop, the RC
+  fit and the stage margins. RTL freeze has not been declared and the outline
+  is not yet fixed.
+- The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Use
 
