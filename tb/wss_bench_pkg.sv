@@ -528,7 +528,7 @@ package wss_bench_pkg;
           ready_percent[c] = percent;
     endfunction
 
-    // jobs for one pool, two to a beat; the list holds them in push order
+    // jobs for one pool, two to a beat, and the list holds them in push order
     function automatic void fill_pool(input int p, input int jobs, output bit [63:0] list [$]);
       bit [63:0] lane0;
       bit [63:0] lane1;
@@ -640,7 +640,7 @@ package wss_bench_pkg;
       return -1;
     endfunction
 
-    // the owner takes the queue's four, then the tail downwards; a thief takes the head upwards
+    // the owner takes the queue's four, then the tail downwards, and a thief takes the head upwards
     function automatic int check_split(bit [63:0] list [$], int owner, int owner_start, int thief, int thief_start, string what);
       int owner_pos [$];
       int thief_pos [$];
@@ -1426,8 +1426,8 @@ package wss_bench_pkg;
       victim_choice(3, counts);
     endtask
 
-    // thief 3 turns idle while pool 6 is still in a burst and holds more than every candidate;
-    // pool 6 must be passed over for the largest candidate, pool 1
+    // thief 3 turns idle while pool 6 is still in a burst and holds more than every candidate,
+    // so pool 6 must be passed over for the largest candidate, pool 1
     task automatic steal_choice_past_burst();
       bit [63:0] list [$];
       bit [63:0] own;
@@ -1928,7 +1928,7 @@ package wss_bench_pkg;
     endtask
 
     // a pool at its limit while both links release into it at full rate, set-ups are taken and refused,
-    // its owner pops and a thief steals from it; the release queue backs up with either parity of releases in flight
+    // its owner pops and a thief steals from it, and the release queue backs up with either parity of releases in flight
     task automatic dep_limit_churn(input int p);
       bit [63:0] list [$];
       bit [63:0] successor;
@@ -2152,8 +2152,8 @@ package wss_bench_pkg;
       drain("clear under traffic");
     endtask
 
-    // a CLEAR_COUNTERS command under a dispatch stream, hit by a reset offset cycles after the write starts;
-    // an offset below zero sends no command
+    // a CLEAR_COUNTERS command under a dispatch stream, hit by a reset offset cycles after the write starts,
+    // and an offset below zero sends no command
     task automatic stream_clear(input int offset, input bit core, input bit cfg);
       axi_result_t write_result;
       axi_result_t read_result;
@@ -2204,7 +2204,7 @@ package wss_bench_pkg;
         bench_fail("counter read after a clear failed");
       value = longint'(read_result.data);
 
-      // windows in which the newest clear may have acted; a command that acts after a core reset is an error
+      // windows in which the newest clear may have acted, and a command that acts after a core reset is an error
       // even when its write was taken before the reset
       lo = write_result.request_edge;
       hi = write_result.response_edge >= 0 ? write_result.response_edge + 4 : fall + 8;

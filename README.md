@@ -33,7 +33,7 @@ typical timing view.
 | Starting utilization | 52% | 52% at the floorplan; 61.4% after repair at global route | flow-d8 |
 | SLVT share | at most 28% of cells | 5.2% | flow-d8 |
 | Routing congestion | no overflow before detailed route | 0 overflow, M2 39% and M3 41% used | flow-d8 |
-| Pool throughput | `pool_ops_per_kcycle` at least 1000 | 1014 (see Status for the window) | bench test=workload |
+| Pool throughput | `pool_ops_per_kcycle` at least 1000 | 1000 (every pool offered one push or pop in each of 500 cycles) | bench test=workload |
 | Steal latency | at most 6 cycles | 6 | bench test=workload |
 | Release latency | at most 6 cycles | 6 | bench test=workload |
 | Static IR drop | 3% per rail | not measured yet | |
@@ -58,13 +58,11 @@ Closed:
   `signoff run --early` on the placed database passes (SIGNOFF PARTIAL).
 
 Open:
-- Mutants: 23 of 30 caught against a bar of 26 (pending row in
-  signoff/pending). One survivor, pool 6's SRAM write enable stuck at 1, has no
-  effect at the ports, because the macro returns the old word on a write.
-- The workload window: the bench fills every pool and then offers pushes and
-  pops, but the pools run dry before the end of the 500-cycle window, so not
-  every cycle of the window offers each pool an operation. The figure of 1014
-  rests on that window.
+- Mutants: 24 of 30 caught against a bar of 26 (pending row in
+  signoff/pending). The survivors were each driven at the ports by directed
+  cases without a visible change. One of them, pool 6's SRAM write enable stuck
+  at 1, has no effect at the ports, because the macro returns the old word on a
+  write.
 - Each protocol-model counterexample in tests/cases/ is covered by a related
   directed case of the bench, but no bench case is written one to one for each.
 - The steal and release latencies are exactly at their bound of 6 cycles, with
