@@ -198,3 +198,15 @@ Read literally, its ``cpl_ready`` rule (room for the pipeline and for two more
 edges of completions) deadlocks with fewer than four entries.
 Counting the current edge only while ready is high removes the deadlock at any
 depth of two or more and still never drops a release.
+
+Differences from the RTL
+------------------------
+
+The deque model makes a cache pop or a direct push wait one cycle when the data
+of the last ring pop lands in the dispatch queue, so its queue takes one write
+a cycle.
+The RTL's dispatch queue takes both writes in that cycle instead (see the plan,
+Dispatch queue), which the model does not check.
+The RTL also serves a push and a pop of one pool in the same cycle, which the
+model does not.
+

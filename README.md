@@ -63,8 +63,11 @@ Open:
   cases without a visible change. One of them, pool 6's SRAM write enable stuck
   at 1, has no effect at the ports, because the macro returns the old word on a
   write.
-- Each protocol-model counterexample in tests/cases/ is covered by a related
-  directed case of the bench, but no bench case is written one to one for each.
+- Each protocol-model counterexample in tests/cases/ names the bench run that
+  covers it. The bench does not confirm from the ports that the exact cycle
+  alignment of each counterexample was hit, and one (a grant waiting for a
+  refill) cannot be reached from the ports and is covered by the pool's unit
+  test only.
 - The steal and release latencies are exactly at their bound of 6 cycles, with
   no margin.
 - Random power-up states are tested only by sign-off's gate-level runs. The
