@@ -22,6 +22,7 @@ all:
 	$(MAKE) sim DEPTH=16
 
 $(SIM): $(RTL) $(MODELS) $(BENCH)
+	mkdir -p $(BUILD)/depth$(DEPTH)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique -j $(THREADS) \
 	  -GDEPTH=$(DEPTH) -GRANDOM_CYCLES=$(CYCLES) --top-module tb_pool \
