@@ -73,3 +73,12 @@ This run decided that the design is ready for detailed routing: no overflow,
 setup met and hold met at global route.
 Not checked here: detailed routing, extracted parasitics, the sign-off corners
 and modes, DRC and LVS.
+
+Detailed routing was then started from this run's global-route database on 6
+threads.
+The router's first pass had reached 70% after 48 minutes, with 10,897
+violations open at that point, when it was stopped to keep the session's end
+clear of running work.
+No detailed-route result exists yet, so the next run must start the router at
+the beginning of a session, on 8 threads.
+

@@ -39,3 +39,13 @@ Area is standard cells with taps, without the 6,180 um2 of macros.
      - not run
      - 11,392
      - flow_d8.rst
+   * - route-a
+     - e8c6299
+     - detailed route, stopped at 70% of the first pass
+     -
+     -
+     -
+     -
+     - 10,897 open in the first pass
+     -
+     - flow_d8.rst
