@@ -69,6 +69,11 @@ parasitics.
 Run times on 8 threads: synthesis 3 minutes, floorplan 1.5, placement 13,
 clock tree 17, global route with repair 24.
 
+The run was repeated from synthesis on the RTL of commit ``8aed42f`` (clocked
+assertions only, no change to the netlist) with the flow library of that time,
+and gave the same figures at global route: WNS +0.3 ps, hold +11.9 ps, no
+overflow.
+
 This run decided that the design is ready for detailed routing: no overflow,
 setup met and hold met at global route.
 Not checked here: detailed routing, extracted parasitics, the sign-off corners
