@@ -19,7 +19,8 @@ floorplan, power). The review of the plan is in
 ## Targets and results
 
 Figures come from the runs named, on the RTL of the commit given in
-[runs/runs.rst](runs/runs.rst). None of them is a sign-off figure yet: the
+[runs/runs.rst](runs/runs.rst); the flow figures were reproduced on commit
+8aed42f, and the bench figures are those of this commit. None of them is a sign-off figure yet: the
 flow's own reports are estimates before extraction, and the macros have only a
 typical timing view.
 
@@ -77,6 +78,8 @@ Open:
   sign-off run, the scan-shift simulation through every chain, IR drop, the RC
   fit and the stage margins. RTL freeze has not been declared and the outline
   is not yet fixed.
+- `make check` took 40 minutes from a clean clone on 3 threads (placement and
+  the mutant run take most of it), above the aim of 20 minutes for CI.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Use
