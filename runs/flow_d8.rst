@@ -84,6 +84,10 @@ threads.
 The router's first pass had reached 70% after 48 minutes, with 10,897
 violations open at that point, when it was stopped to keep the session's end
 clear of running work.
+A second attempt in the main build folder on 8 threads finished the first pass
+in 61 minutes with 27,111 violations, mostly end-of-line keep-outs, recheck
+markers and shorts on M2 and M3, and was stopped there.
 No detailed-route result exists yet, so the next run must start the router at
-the beginning of a session, on 8 threads.
+the beginning of a session, and the M2 and M3 violations of the first pass
+need reading before it.
 
