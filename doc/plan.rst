@@ -224,7 +224,41 @@ planned.
 D = 8, the smallest accepted depth, comes nearest to 50,000 and is used.
 Its synthesized cell area is 8,163 um2 (8,742 um2 with buffers), which with the
 macros gives a core of about 28,700 um2 at 52%.
-The outline is fixed at RTL freeze from the synthesized area.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8aed42f, the last change under rtl/ and macros/.
+At that commit the benches reach the coverage bar of 90% of lines and
+branches, and CI measures coverage on every landing from then on.
+A later RTL change names the report, review finding or failing test that calls
+for it.
+
+The outline is fixed from the frozen synthesized area: 8,741.7 um2 of cells
+(buffers included) and 6,179.7 um2 of macros, 14,921 um2 in all, over a core
+of 28,622 um2 gives 52.1% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Corners (um)
+     - Size (um)
+     - Area (um2)
+   * - Die
+     - (0, 0) to (206.029, 147.166)
+     - 206.03 x 147.17, 1.40:1
+     - 30,321
+   * - Core
+     - (2.808, 2.16) to (203.202, 144.99)
+     - 200.39 x 142.83, 1.40:1
+     - 28,622
+
+The core edges sit on the placement grid (52 sites from the west edge, 8 rows
+from the south), and the core holds 529 rows.
+flow/config.mk gives these corners as DIE_AREA and CORE_AREA, so a change of
+the synthesized area no longer moves the outline, and the floorplan check holds
+the starting utilization to 52% within one point.
 
 Floorplan
 ---------

@@ -42,11 +42,11 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export POST_SYNTH_TCL = $(WSS_FLOW)/synth_report.tcl
 
-# floorplan: cells and macros over the core, width 1.4 times the height
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.7143
-# margins make the die, not only the core, 1.4 times as wide as high
-export CORE_MARGIN = 2 2 2.8 2.8
+# floorplan: outline fixed at RTL freeze, from the frozen synthesized area (8,741.7 um2 of cells and
+# 6,179.7 um2 of macros) at 52% starting utilization, die 1.40 times as wide as high
+export DIE_AREA = 0 0 206.029 147.166
+export CORE_AREA = 2.808 2.16 203.202 144.99
+export WSS_START_UTILIZATION = 52
 export WSS_NORTH_BAND = 40
 export WSS_MACRO_HALO = 2
 export MACRO_PLACE_HALO = $(WSS_MACRO_HALO) $(WSS_MACRO_HALO)
@@ -97,7 +97,7 @@ wss-settings:
 	@printf 'set settings(%s) {%s}\n' \
 	  MIN_ROUTING_LAYER "$(MIN_ROUTING_LAYER)" \
 	  MAX_ROUTING_LAYER "$(MAX_ROUTING_LAYER)" \
-	  CORE_UTILIZATION "$(CORE_UTILIZATION)" \
+	  WSS_START_UTILIZATION "$(WSS_START_UTILIZATION)" \
 	  WSS_MACRO_HALO "$(WSS_MACRO_HALO)" \
 	  WSS_SCAN_CHAINS "$(WSS_SCAN_CHAINS)" \
 	  WSS_SCAN_CFG_CHAINS "$(WSS_SCAN_CFG_CHAINS)" \

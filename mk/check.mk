@@ -24,7 +24,7 @@ bench: test
 icarus: sim-icarus
 
 signoff-function:
-	signoff run $(CHECK_SIGNOFF) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/function
+	signoff run $(CHECK_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/function
 
 floorplan-targets: flow-check
 

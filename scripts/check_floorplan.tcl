@@ -39,8 +39,8 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
   set synth_area [expr {$synth_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100 * $synth_area / [box_area $core]}]
-verdict utilization [expr {abs($utilization - $settings(CORE_UTILIZATION)) <= 1.0}] \
-  [format "%.1f%% of the core at the floorplan, target %s%%" $utilization $settings(CORE_UTILIZATION)]
+verdict utilization [expr {abs($utilization - $settings(WSS_START_UTILIZATION)) <= 1.0}] \
+  [format "%.1f%% of the core at the floorplan, target %s%%" $utilization $settings(WSS_START_UTILIZATION)]
 
 # outline
 set ratio [expr {$die_width / $die_height}]

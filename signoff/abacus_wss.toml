@@ -1,4 +1,4 @@
-include = "signoff/abacus_wss.limits.toml"
+include = ["signoff/abacus_wss.limits.toml", "signoff/abacus_wss.power.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
