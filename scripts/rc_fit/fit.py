@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+import numpy as np
+
+MIN_LENGTH = 100.0
+
+
+def read_nets(path):
+    header = {}
+    nets = []
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            line = line.rstrip("\n")
+            if line.startswith("# "):
+                key, _, value = line[2:].partition(" ")
+                header[key] = value
+                continue
+            if line == "net\ttype\tcapacitance\tresistance\tusage":
+                continue
+            fields = line.split("\t")
+            if len(fields) != 5 or fields[1] not in ("SIGNAL", "CLOCK"):
+                sys.exit(f"rc_fit: {path}:{number}: unparsed line")
+            words = fields[4].split()
+            if len(words) % 2 or not all(re.fullmatch(r"\d+", count) for count in words[1::2]):
+                sys.exit(f"rc_fit: {path}:{number}: unparsed usage")
+            usage = dict(zip(words[0::2], map(int, words[1::2])))
+            nets.append((fields[0], fields[1], float(fields[2]), float(fields[3]), usage))
+    for key in ("odb", "dbu", "units"):
+        if key not in header:
+            sys.exit(f"rc_fit: {path} has no '# {key}' line")
+    units = header["units"].split()
+    if units[0::2] != ["resistance", "capacitance"]:
+        sys.exit(f"rc_fit: {path}: unparsed units line")
+    return header["odb"], float(header["dbu"]), float(units[1]), float(units[3]), nets
+
+
+# Least squares with the coefficients held at zero or above. A column that comes out negative is dropped and the
+# rest refitted.
+def nonnegative_fit(matrix, values):
+    free = list(range(matrix.shape[1]))
+    while True:
+        solution = np.zeros(matrix.shape[1])
+        if free:
+            solution[free] = np.linalg.lstsq(matrix[:, free], values, rcond=None)[0]
+        negative = [column for column in free if solution[column] < 0]
+        if not negative:
+            return solution
+        free.remove(min(negative, key=lambda column: solution[column]))
+
+
+def spread(measured, predicted):
+    error = (predicted - measured) / np.maximum(measured, 1e-12)
+    return np.percentile(np.abs(error), [50, 90, 99])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("nets", help="nets.tsv from extract.tcl")
+    parser.add_argument("output", help="Tcl file of set_layer_rc commands")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--layers", default="M2 M3 M4 M5 M6 M7")
+    arguments = parser.parse_args()
+    fit_layers = arguments.layers.split()
+
+    odb, dbu, resistance_unit, capacitance_unit, nets = read_nets(arguments.nets)
+    signals = [net for net in nets if net[1] == "SIGNAL"]
+    clocks = [net for net in nets if net[1] == "CLOCK"]
+    if not signals:
+        sys.exit(f"rc_fit: no signal nets in {arguments.nets}")
+
+    # columns: every metal and cut layer the signal nets use, so that M1 and vias don't bias the fitted layers
+    names = sorted({name for net in signals for name in net[4]}, key=lambda name: (name[0], int(name[1:])))
+    metals = [name for name in names if name.startswith("M")]
+    cuts = [name for name in names if name.startswith("V")]
+    missing = [layer for layer in fit_layers if layer not in metals]
+    if missing:
+        sys.exit(f"rc_fit: no signal routing on {' '.join(missing)}")
+
+    lengths = np.array([[net[4].get(name, 0) / dbu for name in metals] for net in signals])
+    vias = np.array([[net[4].get(name, 0) for name in cuts] for net in signals])
+    capacitance = np.array([net[2] for net in signals])
+    resistance = np.array([net[3] for net in signals])
+    total = lengths.sum(axis=0)
+
+    # capacitance in fF against length; resistance in ohm against length and via count
+    per_um = nonnegative_fit(lengths, capacitance)
+    fitted = nonnegative_fit(np.hstack([lengths, vias]), resistance)
+    ohm_per_um = fitted[: len(metals)]
+    ohm_per_via = fitted[len(metals):]
+
+    for layer in fit_layers:
+        column = metals.index(layer)
+        if total[column] < MIN_LENGTH:
+            sys.exit(f"rc_fit: only {total[column]:.1f} um of signal routing on {layer}, too little to fit")
+        if per_um[column] <= 0 or ohm_per_um[column] <= 0:
+            sys.exit(f"rc_fit: {layer} fitted to zero resistance or capacitance")
+
+    # set_layer_rc takes the libraries' units: kohm and fF per um for ASAP7
+    def user_resistance(ohm):
+        return ohm / resistance_unit
+
+    def user_capacitance(femtofarad):
+        return femtofarad * 1e-15 / capacitance_unit
+
+    def mix(group):
+        usage = np.array([sum(net[4].get(layer, 0) for net in group) for layer in fit_layers], dtype=float)
+        if usage.sum() == 0:
+            return None
+        weight = usage / usage.sum()
+        columns = [metals.index(layer) for layer in fit_layers]
+        return float(weight @ ohm_per_um[columns]), float(weight @ per_um[columns])
+
+    lines = [f"# generated by scripts/rc_fit/fit.py from {odb}"]
+    for layer in fit_layers:
+        column = metals.index(layer)
+        lines.append(f"set_layer_rc -layer {layer} -resistance {user_resistance(ohm_per_um[column]):.5E} "
+                     f"-capacitance {user_capacitance(per_um[column]):.5E}")
+    for column, cut in enumerate(cuts):
+        if ohm_per_via[column] > 0:
+            lines.append(f"set_layer_rc -via {cut} -resistance {user_resistance(ohm_per_via[column]):.5E}")
+    signal_mix = mix(signals)
+    lines.append(f"set_wire_rc -signal -resistance {user_resistance(signal_mix[0]):.5E} "
+                 f"-capacitance {user_capacitance(signal_mix[1]):.5E}")
+    clock_mix = mix(clocks)
+    if clock_mix:
+        lines.append(f"set_wire_rc -clock -resistance {user_resistance(clock_mix[0]):.5E} "
+                     f"-capacitance {user_capacitance(clock_mix[1]):.5E}")
+    with open(arguments.output, "w") as output:
+        output.write("\n".join(lines) + "\n")
+
+    capacitance_spread = spread(capacitance, lengths @ per_um)
+    resistance_spread = spread(resistance, np.hstack([lengths, vias]) @ fitted)
+    report = [
+        f"database {odb}",
+        f"signal nets {len(signals)}, clock nets {len(clocks)}",
+        "",
+        "layer  length_um  ohm_per_um  fF_per_um",
+    ]
+    for column, layer in enumerate(metals):
+        report.append(f"{layer:<6} {total[column]:10.1f}  {ohm_per_um[column]:10.3f}  {per_um[column]:9.4f}")
+    report += ["", "cut  vias  ohm_per_via"]
+    for column, cut in enumerate(cuts):
+        report.append(f"{cut:<4} {int(vias[:, column].sum()):6d}  {ohm_per_via[column]:10.3f}")
+    report += [
+        "",
+        "net error   median    p90    p99",
+        "capacitance {:6.1%} {:6.1%} {:6.1%}".format(*capacitance_spread),
+        "resistance  {:6.1%} {:6.1%} {:6.1%}".format(*resistance_spread),
+    ]
+    if any(layer not in fit_layers for layer in metals):
+        report.append("")
+        report.append("fitted but not written: " + " ".join(layer for layer in metals if layer not in fit_layers))
+    with open(arguments.report, "w") as output:
+        output.write("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+if __name__ == "__main__":
+    main()

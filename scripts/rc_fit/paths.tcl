@@ -1,0 +1,64 @@
+set parasitics $::env(WSS_RC_PARASITICS)
+set output $::env(WSS_RC_OUTPUT)
+
+source $::env(PLATFORM_TCL)
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(WSS_RC_ODB)
+
+if {[file extension $parasitics] eq ".spef"} {
+  read_spef $parasitics
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  source $parasitics
+  estimate_parasitics -global_routing
+}
+
+# the flow's own constraints, with the clock tree built
+set ::clock_tree_built 1
+read_sdc $::env(WSS_ROOT)/constraints/func.sdc
+
+# Data arrival less the capture clock's latency at the register, or the arrival itself at a port or a path-delay
+# endpoint. The launch latency stays in, so clock wires are compared as well.
+proc path_delay {end} {
+  if {[$end is_check] && ![$end is_path_delay]} {
+    return [expr {[$end data_arrival_time] - [$end target_clk_delay]}]
+  }
+  return [$end data_arrival_time]
+}
+
+set out [open $output w]
+puts $out "endpoint\tslack\tdelay"
+set written 0
+if {[info exists ::env(WSS_RC_ENDPOINTS)]} {
+  set table [open $::env(WSS_RC_ENDPOINTS)]
+  gets $table
+  while {[gets $table line] >= 0} {
+    set name [lindex [split $line "\t"] 0]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      error "rc_fit: endpoint $name is not in $::env(WSS_RC_ODB)"
+    }
+    set ends [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      error "rc_fit: no setup path to $name"
+    }
+    set end [lindex $ends 0]
+    puts $out [join [list $name [$end slack] [path_delay $end]] "\t"]
+    incr written
+  }
+  close $table
+} else {
+  set count $::env(WSS_RC_PATHS)
+  set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  foreach end [lrange $ends 0 [expr {$count - 1}]] {
+    puts $out [join [list [get_full_name [$end pin]] [$end slack] [path_delay $end]] "\t"]
+    incr written
+  }
+}
+close $out
+puts "rc_fit: $written endpoints written to $output"
