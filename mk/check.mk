@@ -50,8 +50,23 @@ check:
 .PHONY: unit-xbar unit-csr unit-dep unit-pool unit-tests bench icarus signoff-function floorplan-targets floorplan-targets-fail signoff-early check
 
 # the whole sign-off: every stage from a clean build, the command, then the project's own checks
-signoff: final
-	signoff run $(CHECK_SIGNOFF) -j $(NUM_CORES)
-	$(MAKE) --no-print-directory sim-icarus flow-check
+SIGNOFF_STEPS = signoff-run sim-icarus flow-check floorplan-targets-fail scan-sim scan-sim-fails \
+                views rc-compare rc-compare-fails
 
-.PHONY: signoff
+signoff-run:
+	signoff run $(CHECK_SIGNOFF) -j $(NUM_CORES)
+
+signoff: final
+	@mkdir -p $(BUILD)/signoff-steps
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff-steps/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); echo "PASS $$step"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$step (log: $(BUILD)/signoff-steps/$$step.log)"; tail -15 $(BUILD)/signoff-steps/$$step.log; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: signoff signoff-run

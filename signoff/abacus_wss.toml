@@ -29,11 +29,10 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous resets from the chip, each through the two-flop synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in test mode the reset pins bypass the synchronizers so that scan patterns control the resets"
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (2'b00) or SLVERR (2'b10) only, so bit 0 of each response is always 0"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

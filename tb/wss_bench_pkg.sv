@@ -2,6 +2,7 @@ package wss_bench_pkg;
   import wss_ref_pkg::*;
 
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int REFUSED_WORD = 248;
 
   typedef enum int {
     FEED_OFF,
@@ -1097,13 +1098,51 @@ package wss_bench_pkg;
       $display("empty pool: submission to disp_valid in %0d cycles", latency);
     endtask
 
-    // thief from the head, owner from the tail, at small counts and with refills in flight
-    task automatic deque_meeting();
+    // one thief and the owner on a victim of a few entries; the owner's port opens offset cycles after the thief's,
+    // and with refusals set-ups for the victim are refused while they meet
+    task automatic meeting_case(input int victim, input int thief, input int count, input int offset, input bit refusals,
+                                output int stolen);
       bit [63:0] list [$];
       bit [63:0] own;
-      int counts [$];
       int owner_start;
       int thief_start;
+      set_ready(8'hFF, 0);
+      submit_job(thief, own);
+      fill_pool(victim, DISPATCH_ENTRIES + count, list);
+      settle(12);
+      reg_write(REG_STEAL_ENABLE, 32'(1 << thief));
+
+      // refused set-ups one, two or three cycles apart, so that returns of the reservation fall in cycles
+      // without a new set-up
+      if (refusals)
+        for (int i = 0; i < 12; i++) begin
+          sub_queue.push_back(setup_beat(REFUSED_WORD + i % 4, 1, victim, stim.new_successor()));
+          for (int gap = 0; gap < i % 3; gap++)
+            sub_queue.push_back(128'd0);
+        end
+
+      step(6);
+      owner_start = port_log[victim].size();
+      thief_start = port_log[thief].size() + 1;
+      if (offset < 0) begin
+        set_ready(8'(1 << (victim)), 100);
+        step(-offset);
+        set_ready(8'(1 << (thief)), 100);
+      end
+      else begin
+        set_ready(8'(1 << (thief)), 100);
+        step(offset);
+        set_ready(8'(1 << (victim)), 100);
+      end
+      wait_all_dispatched(400, "steal meets owner");
+      stolen = check_split(list, victim, owner_start, thief, thief_start,
+                           $sformatf("count %0d, owner %0d cycles after thief", count, offset));
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+    endtask
+
+    // thief from the head, owner from the tail, at small counts and with refills in flight
+    task automatic deque_meeting();
+      int counts [$];
       int stolen;
       int cases;
       longint stolen_total;
@@ -1119,39 +1158,95 @@ package wss_bench_pkg;
       foreach (counts[k])
         for (int offset = -3; offset <= 6; offset++) begin
           int victim;
-          int thief;
           victim = (k + offset + 3) % POOLS;
-          thief = (victim + 1 + (offset + 3) % (POOLS - 1)) % POOLS;
-          list.delete();
-          set_ready(8'hFF, 0);
-          submit_job(thief, own);
-          fill_pool(victim, DISPATCH_ENTRIES + counts[k], list);
-          settle(12);
-          reg_write(REG_STEAL_ENABLE, 32'(1 << thief));
-          step(6);
-          owner_start = port_log[victim].size();
-          thief_start = port_log[thief].size() + 1;
-          if (offset < 0) begin
-            set_ready(8'(1 << (victim)), 100);
-            step(-offset);
-            set_ready(8'(1 << (thief)), 100);
-          end
-          else begin
-            set_ready(8'(1 << (thief)), 100);
-            step(offset);
-            set_ready(8'(1 << (victim)), 100);
-          end
-          wait_all_dispatched(400, "steal meets owner");
-          stolen = check_split(list, victim, owner_start, thief, thief_start,
-                               $sformatf("count %0d, owner %0d cycles after thief", counts[k], offset));
+          meeting_case(victim, (victim + 1 + (offset + 3) % (POOLS - 1)) % POOLS, counts[k], offset, 0, stolen);
           stolen_total += stolen;
-          reg_write(REG_STEAL_ENABLE, 32'h0);
           cases++;
         end
       settle(20);
       check_counter(STEALS, stolen_total, "steal meets owner");
       $display("steal meets owner: %0d cases, %0d entries stolen, owner LIFO and thief FIFO held", cases, stolen_total);
       reg_write(REG_STEAL_THRESHOLD, 32'(STEAL_THRESHOLD_RESET));
+    endtask
+
+    // every pool filled to its limit holds exactly 256 entries less its reservation, and a further job for it waits
+    task automatic room_probe(input string what);
+      bit [63:0] extra;
+      int limit [POOLS];
+      int order [$];
+      string held;
+      int count;
+      int reservation;
+      int start;
+      int waited;
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      wait_all_dispatched(400, what);
+      set_ready(8'hFF, 0);
+      for (int p = 0; p < POOLS; p++)
+        limit[p] = DEQUE_ENTRIES - model.pool[p].reservation;
+
+      // pools taken in turn, so that all eight fill at once
+      for (int i = 0; i < DEQUE_ENTRIES + DISPATCH_ENTRIES; i++)
+        for (int p = 0; p < POOLS; p++)
+          if (i < limit[p] + DISPATCH_ENTRIES)
+            order.push_back(p);
+      for (int i = 0; i < order.size(); i += 2)
+        sub_queue.push_back(stim.job_beat(order[i], i + 1 < order.size() ? order[i + 1] : -1));
+      waited = 0;
+      while (!links_idle()) begin
+        step();
+        waited++;
+        if (waited > order.size()) begin
+          held = "";
+          for (int p = 0; p < POOLS; p++) begin
+            read_pool_status(p, count, reservation);
+            held = {held, $sformatf(" %0d+%0d", count, reservation)};
+          end
+          bench_fail($sformatf("%s: the submission link stalled with pools at count+reservation%s", what, held));
+        end
+      end
+      step(10);
+      for (int p = 0; p < POOLS; p++)
+        check_pool_status(p, limit[p], DEQUE_ENTRIES - limit[p], what);
+
+      // one more job for each pool in turn, let in by one dispatch
+      for (int p = 0; p < POOLS; p++) begin
+        submit_job(p, extra);
+        step(16);
+        check_pool_status(p, limit[p], DEQUE_ENTRIES - limit[p], {what, ", one job past the limit"});
+        start = port_log[p].size();
+        set_ready(8'(1 << p), 100);
+        while (port_log[p].size() == start)
+          step();
+        set_ready(8'(1 << p), 0);
+        wait_links_idle(40, what);
+      end
+      set_ready(8'hFF, 100);
+      wait_all_dispatched(4 * DEQUE_ENTRIES, what);
+    endtask
+
+    // steals that meet owner pops, alone or beside returned reservations, leave the room of every pool as it was
+    task automatic deque_meeting_room();
+      bit [63:0] successor;
+      int offsets [$];
+      int stolen;
+      offsets = '{-2, -1, 0, 1, 2, 3};
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      reg_write(REG_STEAL_THRESHOLD, 32'd0);
+      reg_write(REG_STEAL_BURST, 32'(HEAD_CACHE_DEPTH));
+      set_ready(8'hFF, 100);
+      for (int w = 0; w < 4; w++)
+        arm_word(REFUSED_WORD + w, 1, w, successor);
+      settle(10);
+      foreach (offsets[i])
+        for (int refusals = 0; refusals < 2; refusals++) begin
+          for (int victim = 0; victim < POOLS; victim++)
+            meeting_case(victim, (victim + 3) % POOLS, refusals ? HEAD_CACHE_DEPTH : 2, offsets[i], refusals, stolen);
+          room_probe($sformatf("room after meetings at offset %0d, %0d set-ups refused", offsets[i], refusals ? 12 : 0));
+        end
+      reg_write(REG_STEAL_THRESHOLD, 32'(STEAL_THRESHOLD_RESET));
+      drain("room after meetings");
+      check_empty("room after meetings");
     endtask
 
     // bursts from a victim that is pushed or popped in every cycle
@@ -1226,6 +1321,7 @@ package wss_bench_pkg;
       deque_meeting();
       deque_busy_victim(0);
       deque_busy_victim(1);
+      deque_meeting_room();
       drain("deque end");
       check_counters("deque end");
     endtask
@@ -1426,39 +1522,83 @@ package wss_bench_pkg;
       victim_choice(3, counts);
     endtask
 
-    // thief 3 turns idle while pool 6 is still in a burst and holds more than every candidate,
-    // so pool 6 must be passed over for the largest candidate, pool 1
-    task automatic steal_choice_past_burst();
+    // the thief turns idle while the busy pool is still in a burst and holds more than every candidate,
+    // so the busy pool must be passed over for the largest candidate, the victim
+    task automatic steal_choice_past_burst(input int thief, input int busy, input int victim, input int smaller);
       bit [63:0] list [$];
       bit [63:0] own;
+      bit [7:0] helpers;
       int start;
       int waited;
+      helpers = ~8'((1 << thief) | (1 << busy) | (1 << victim) | (1 << smaller));
       reg_write(REG_STEAL_ENABLE, 32'h0);
       reg_write(REG_STEAL_THRESHOLD, 32'd0);
       reg_write(REG_STEAL_BURST, 32'(HEAD_CACHE_DEPTH));
       set_ready(8'hFF, 0);
-      fill_pool(1, DISPATCH_ENTRIES + 45, list);
-      fill_pool(5, DISPATCH_ENTRIES + 3, list);
-      submit_job(3, own);
+      fill_pool(victim, DISPATCH_ENTRIES + 45, list);
+      fill_pool(smaller, DISPATCH_ENTRIES + 3, list);
+      submit_job(thief, own);
       settle(20);
-      set_ready(8'b1001_0101, 100);
-      start = port_log[3].size();
-      reg_write(REG_STEAL_ENABLE, 32'b1101_1101);
+      set_ready(helpers, 100);
+      start = port_log[thief].size();
+      reg_write(REG_STEAL_ENABLE, 32'(helpers | 8'(1 << thief) | 8'(1 << busy)));
       for (int i = 0; i < 30; i++)
-        sub_queue.push_back(stim.job_beat(6, 6));
+        sub_queue.push_back(stim.job_beat(busy, busy));
       step(28);
-      set_ready(8'(1 << 3), 100);
+      set_ready(8'(1 << thief), 100);
       waited = 0;
-      while (port_log[3].size() < start + 2) begin
+      while (port_log[thief].size() < start + 2) begin
         step();
         waited++;
         if (waited > 300)
-          bench_fail("past a burst: pool 3 took nothing");
+          bench_fail($sformatf("past a burst: pool %0d took nothing", thief));
       end
-      if (pool_of(port_log[3][start + 1]) != 1)
-        bench_fail($sformatf("past a burst: pool 3 stole first from pool %0d, expected pool 1", pool_of(port_log[3][start + 1])));
+      if (pool_of(port_log[thief][start + 1]) != victim)
+        bench_fail($sformatf("past a burst: pool %0d stole first from pool %0d, expected pool %0d while pool %0d ran its burst",
+                             thief, pool_of(port_log[thief][start + 1]), victim, busy));
       reg_write(REG_STEAL_ENABLE, 32'h0);
       drain("past a burst");
+      reg_write(REG_STEAL_THRESHOLD, 32'd16);
+    endtask
+
+    // the helpers and the busy pool steal from the source while the busy pool is filled past the victim and the
+    // source drains below it, so the thief that turns idle must take the victim
+    // The counts and the wait place the thief's choice about seven cycles before the busy pool's burst ends, with
+    // the busy pool about six entries above the victim and the source about four below it.
+    task automatic steal_choice_beside_burst(input int thief, input int busy, input int source, input int victim);
+      bit [63:0] list [$];
+      bit [63:0] own;
+      bit [7:0] helpers;
+      int start;
+      int waited;
+      helpers = ~8'((1 << thief) | (1 << busy) | (1 << source) | (1 << victim));
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      reg_write(REG_STEAL_THRESHOLD, 32'd0);
+      reg_write(REG_STEAL_BURST, 32'(HEAD_CACHE_DEPTH));
+      set_ready(8'hFF, 0);
+      fill_pool(source, DISPATCH_ENTRIES + 42, list);
+      fill_pool(victim, DISPATCH_ENTRIES + 14, list);
+      submit_job(thief, own);
+      settle(20);
+      set_ready(helpers, 100);
+      start = port_log[thief].size();
+      reg_write(REG_STEAL_ENABLE, 32'(helpers | 8'(1 << thief) | 8'(1 << busy)));
+      for (int i = 0; i < 30; i++)
+        sub_queue.push_back(stim.job_beat(busy, busy));
+      step(31);
+      set_ready(8'(1 << thief), 100);
+      waited = 0;
+      while (port_log[thief].size() < start + 2) begin
+        step();
+        waited++;
+        if (waited > 300)
+          bench_fail($sformatf("beside a burst: pool %0d took nothing", thief));
+      end
+      if (pool_of(port_log[thief][start + 1]) != victim)
+        bench_fail($sformatf("beside a burst: pool %0d stole first from pool %0d, expected pool %0d while pool %0d ran its burst",
+                             thief, pool_of(port_log[thief][start + 1]), victim, busy));
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      drain("beside a burst");
       reg_write(REG_STEAL_THRESHOLD, 32'd16);
     endtask
 
@@ -1626,8 +1766,13 @@ package wss_bench_pkg;
       for (int victim = 0; victim < POOLS; victim++)
         if (victim != 2)
           steal_rotation(victim, ~8'(1 << victim));
+      // two thieves alternate, at every distance between them
+      for (int victim = 0; victim < POOLS; victim++)
+        for (int distance = 1; distance <= POOLS / 2; distance++)
+          steal_rotation(victim, 8'(1 << ((victim + 1) % POOLS)) | 8'(1 << ((victim + 1 + distance) % POOLS)));
       steal_choice_thief3();
-      steal_choice_past_burst();
+      steal_choice_past_burst(3, 6, 1, 5);
+      steal_choice_beside_burst(3, 7, 0, 6);
       steal_enable_threshold();
       steal_burst_length(1, 0);
       steal_burst_length(5, 0);
@@ -1636,6 +1781,7 @@ package wss_bench_pkg;
       steal_burst_length(HEAD_CACHE_DEPTH, 254);
       steal_busy_thief();
       reg_write(REG_STEAL_BURST, 32'(HEAD_CACHE_DEPTH));
+      room_probe("room after the steal cases");
       reg_write(REG_STEAL_ENABLE, 32'hFF);
       drain("steal end");
       check_empty("steal end");
@@ -1808,6 +1954,45 @@ package wss_bench_pkg;
         bench_fail("release pressure: successors missing");
       check_empty("release pressure");
       check_counters("release pressure", 0);
+    endtask
+
+    // releases for a victim that thieves keep busy in almost every cycle back up in the release queue, while both
+    // links deliver at full rate and every completion releases; with one bank the links are served in turn
+    task automatic dep_release_blocked(input int p, input bit one_bank);
+      bit [63:0] list [$];
+      bit [63:0] successor;
+      bit [7:0] thieves;
+      string banks;
+      longint stalls;
+      int words;
+      int step_size;
+      words = 100;
+      step_size = one_bank ? 2 : 1;
+      thieves = ~8'(1 << p);
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      reg_write(REG_STEAL_THRESHOLD, 32'd16);
+      reg_write(REG_STEAL_BURST, 32'(HEAD_CACHE_DEPTH));
+      set_ready(8'hFF, 100);
+      set_ready(8'(1 << p), 0);
+      for (int i = 0; i < words; i++)
+        arm_word(step_size * i, 1, p, successor);
+      fill_pool(p, 150, list);
+      fence((p + 1) % POOLS);
+      settle(10);
+      stalls = cpl_stalls;
+      reg_write(REG_STEAL_ENABLE, 32'(thieves));
+      step(4);
+      for (int i = 0; i < words; i++)
+        send_completion(i % 2, step_size * i, 1);
+      wait_links_idle(2000, "releases behind a victim");
+      reg_write(REG_STEAL_ENABLE, 32'h0);
+      drain("releases behind a victim", 2000);
+      banks = one_bank ? "one bank" : "both banks";
+      $display("releases behind victim %0d, words in %s: completions held in %0d cycles", p, banks, cpl_stalls - stalls);
+      if (cpl_stalls == stalls)
+        bench_fail("releases behind a victim: the completion links never waited");
+      check_empty("releases behind a victim");
+      check_counters("releases behind a victim", 0);
     endtask
 
     // every pool filled to its limit with successors armed, then traffic that keeps it there
@@ -2026,6 +2211,8 @@ package wss_bench_pkg;
       dep_full_pool();
       dep_all_words();
       dep_release_pressure();
+      dep_release_blocked(0, 0);
+      dep_release_blocked(6, 1);
       dep_limit_stress();
       for (int p = 0; p < POOLS; p++)
         dep_limit_churn(p);
