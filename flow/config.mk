@@ -103,3 +103,6 @@ wss-settings:
 	  WSS_SCAN_CFG_CHAINS "$(WSS_SCAN_CFG_CHAINS)" \
 	  RESULTS_DIR "$(RESULTS_DIR)" \
 	  > $(WORK_HOME)/settings.tcl
+
+# finish
+export POST_FINAL_REPORT_TCL = $(WSS_FLOW)/final_report.tcl
