@@ -80,3 +80,47 @@ Supplies are VDD and VSS, with the block's top straps on M9.
 The grid was designed for feed points from the chip's bumps on the M9 straps at
 a pitch of 50 um for each rail, and the static drop budget of the block is 3%
 of the supply for each rail, with each SRAM taken at 1.5 mW.
+The feed points that sign-off uses are listed in signoff/abacus_wss.power.toml,
+16 um pads on the M9 straps, VSS offset from VDD by half a pitch.
+The 3% is the block's whole share, so a chip-level drop in the bumps and the
+package must be budgeted on top of it.
+
+Outline and views
+-----------------
+
+The die is 206.029 x 147.166 um with the core at (2.808, 2.16) to
+(203.202, 144.99), fixed since the RTL freeze.
+Signal pins are on M5 (north and south edges) and M4 (west edge), and signal
+routing stays on M2 to M7, so M8 and M9 above the block are free for the chip
+apart from the block's own supply straps.
+
+``make views`` writes the hand-off views into build/views/ from the final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Note
+   * - GDS
+     - abacus_wss.gds
+     - the flow's final stream, SRAMs as the kit's abstracts
+   * - LEF
+     - abacus_wss.lef
+     - abstract with obstructions on every used layer
+   * - Liberty
+     - abacus_wss_slow.lib, abacus_wss_fast.lib
+     - functional mode only, one session for each corner, written without a driving cell on the clock ports
+   * - Netlist
+     - abacus_wss.v, abacus_wss_pg.v
+     - without and with supply connections
+   * - SPEF
+     - abacus_wss_slow.spef, abacus_wss_fast.spef
+     - OpenRCX; the kit has one extraction corner, so both files hold the same values
+   * - SDC
+     - abacus_wss_func.sdc, abacus_wss_shift.sdc
+     - written from constraints/func.sdc and constraints/shift.sdc on the final database
+
+The SRAM timing views are typical only, so every figure of the Liberty views
+that passes through a macro is an estimate.
