@@ -299,6 +299,49 @@ at a pitch of 50 um for each rail.
 Static drop is at most 3% on each rail, with 1.5 mW for each SRAM at full
 activity.
 
+Stage margins
+-------------
+
+Each stage's setup margin is set from the drop in worst slack between the end
+of that stage's repair and the start of the next stage's, at SS with the SDC's
+uncertainty and derates.
+The drops below were measured in runs flow-d8 and route-b, whose flow ran with
+no setup margin at any stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS at its end (ps)
+     - WNS at the next stage's start (ps)
+     - Drop (ps)
+     - Margin for the next run (ps)
+   * - Placement
+     - +12.3
+     - -109.0 (clock tree built, before repair)
+     - 121.3
+     - 120
+   * - Clock tree
+     - +0.1
+     - -62.8 (global route, before repair)
+     - 62.9
+     - 60
+   * - Global route
+     - +0.3
+     - -9.7 (detailed route, extracted)
+     - 10.0
+     - 10
+
+The placement drop comes almost entirely from clock-gate enables: the gate's
+clock pin is early in the built tree, so its enable path loses the insertion
+delay below the gate, which ideal clocks at placement do not show.
+A margin of 120 ps on every endpoint would cost area on paths that do not drop,
+so the next run applies it only to clock-gate enable pins and keeps the
+placement margin elsewhere at the clock-tree figure.
+These margins are not yet applied in flow/config.mk.
+Sign-off itself carries only the 35 ps setup and 8 ps hold uncertainty and the
+5% OCV.
+
 Unit interfaces
 ---------------
 

@@ -62,6 +62,18 @@ route: flow-stamps
 final: flow-stamps
 	$(FLOW_ORFS) finish
 
+# timing ECO on the routed database, as a variant of its own: slew, setup and the reset synchronizers' hold
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/abacus_wss/eco
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+	@mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-gds
+
+eco: final $(ECO_RESULTS)/6_final.gds
+
 flow-settings: $(FLOW_WORK)/setup/technology.mk
 	$(FLOW_ORFS) wss-settings
 
@@ -92,4 +104,4 @@ flow-early:
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
-.PHONY: power-sources power-sources-check flow-stamps synth floorplan place cts grt route final flow-settings flow-check flow-check-fails flow-early flow-clean
+.PHONY: eco power-sources power-sources-check flow-stamps synth floorplan place cts grt route final flow-settings flow-check flow-check-fails flow-early flow-clean

@@ -49,3 +49,24 @@ Area is standard cells with taps, without the 6,180 um2 of macros.
      - 10,897 open in the first pass
      -
      - flow_d8.rst
+   * - route-b
+     - 8aed42f
+     - detailed route, 0 violations after 5 passes (3 h 16 min on 12 threads)
+     - -9.7 (flow's extracted report)
+     - -15.6
+     - +2.5 (flow's report)
+     -
+     - 0 router markers
+     - 11,239
+     - route_b.rst
+   * - signoff-1
+     - 8aed42f
+     - full sign-off run on route-b's GDS, SIGNOFF FAIL (25 passed; slack, clocks, electrical failed)
+     - -9.7
+     - -15.6
+     - +8.7 func, -62.4 shift
+     -
+     - 0 (DRC and LVS passed)
+     - 11,239
+     - signoff_1.rst
+
