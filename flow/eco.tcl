@@ -59,12 +59,12 @@ set rerouted {}
 foreach net [get_nets clknet_leaf_*] {
   set sinks {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    lappend sinks [list [get_full_name $pin] [get_property $pin slew_max]]
+    lappend sinks [list $pin [get_property $pin slew_max]]
   }
   set sinks [lsort -real -decreasing -index 1 $sinks]
   if {[lindex $sinks 0 1] <= 65.0} continue
 
-  set leaf [$block findNet [get_full_name $net]]
+  set leaf [sta::sta_to_db_net $net]
   set driver ""
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -81,7 +81,7 @@ foreach net [get_nets clknet_leaf_*] {
   set y 0
   set moved [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
   foreach sink $moved {
-    set iterm [$block findITerm [lindex $sink 0]]
+    set iterm [sta::sta_to_db_pin [lindex $sink 0]]
     $iterm disconnect
     $iterm connect $split
     set location [[$iterm getInst] getLocation]

@@ -5,6 +5,8 @@ One line for each run that decided something.
 Slack is at SS for setup and FF for hold, in ps, with uncertainty and 5% derates,
 from the flow's own report at that stage.
 Area is standard cells with taps, without the 6,180 um2 of macros.
+runs/signoff.csv holds the main figures of the last full run, written by
+``signoff run --record``, against which the record check compares later runs.
 
 .. list-table::
    :header-rows: 1
