@@ -56,7 +56,7 @@ SIGNOFF_STEPS = signoff-run sim-icarus flow-check floorplan-targets-fail scan-si
 signoff-run:
 	signoff run $(CHECK_SIGNOFF) -j $(NUM_CORES)
 
-signoff: eco
+signoff: final
 	@mkdir -p $(BUILD)/signoff-steps
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

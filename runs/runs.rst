@@ -71,4 +71,14 @@ runs/signoff.csv holds the main figures of the last full run, written by
      - 0 (DRC and LVS passed)
      - 11,239
      - signoff_1.rst
+   * - eco-1
+     - 8aed42f
+     - ECO on route-b's database, stopped in its detailed route (1,056,363 violations at 40% of the first pass)
+     - -9.7 before
+     - -15.6 before
+     - +8.7 before
+     -
+     - not routed
+     -
+     - eco_1.rst
 

@@ -102,6 +102,8 @@ Next
 ----
 
 The three failed checks are answered by a scripted ECO on this database
-(flow/eco.tcl, run ``eco-1``): repair of slew and setup on extracted
-parasitics, two delay cells ahead of each reset synchronizer's first stage, and
-a second driver for the two slow clock leaves.
+(flow/eco.tcl): repair of slew and setup on extracted parasitics, two delay
+cells ahead of each reset synchronizer's first stage, and a second driver for
+the two slow clock leaves.
+Its first run (eco-1, runs/eco_1.rst) made those edits but was stopped in its
+detailed route, so these misses stand in signoff/pending.

@@ -20,9 +20,10 @@ around the block in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The RTL is frozen at commit 8aed42f. The flow figures come from the runs named
-(runs/runs.rst), all on that RTL; the routed database is route-b's, made from
-the flow library of commit 10836c6 (byte-identical floorplan to the one it was
-started from), and the bench of commit bc740d9. Figures that pass through the
+(runs/runs.rst), all on that RTL; the routed database is route-b's, routed from
+flow-d8's global-route database (flow library of 8aed42f) and finished with the
+finish stage of commit 75c8969, and the outline fixed at commit 10836c6 gives a
+byte-identical floorplan. The bench is that of commit bc740d9. Figures that pass through the
 SRAMs, and power and IR drop, are estimates, because the macros have a typical
 timing view only.
 
@@ -53,7 +54,13 @@ timing view only.
 
 ## Status
 
-The block is **not signed off**. The first full `signoff run` on the routed GDS (run signoff-1, runs/signoff_1.rst) ended SIGNOFF FAIL with 25 checks passed and three failed: slack, clocks and electrical. Each miss stands in signoff/pending with its figure. The ECO stage that answers them (flow/eco.tcl) has been written and its run had not finished when this was written, so signoff/abacus_wss.toml already names the ECO variant's database and GDS.
+The block is **not signed off**. The first full `signoff run` on the routed
+GDS (run signoff-1, runs/signoff_1.rst) ended SIGNOFF FAIL with 25 checks
+passed and three failed: slack, clocks and electrical. Each miss stands in
+signoff/pending with its figure, so the same run now ends SIGNOFF OPEN. The
+scripted ECO stage that answers them (flow/eco.tcl, `make eco`) made its edits,
+but its detailed route did not stay incremental and was stopped (run eco-1,
+runs/eco_1.rst), so sign-off stays on route-b's database.
 
 Closed:
 - Specification, plan with derived sizes, the review table (R1 to R8, the
@@ -66,8 +73,7 @@ Closed:
 - The flow runs from RTL to GDS: scan (16 chains stitched by placement), clock
   trees with the SRAM clock pins on the register tree and the SDC read again
   after the tree, global and detailed route, fill and GDS, with a database
-  saved after each stage, and a scripted ECO stage on the routed database
-  (flow/eco.tcl, `make eco`).
+  saved after each stage.
 - Sign-off's DRC, LVS, routing, grid, IR drop, power, equivalence, crossings,
   structure, constraint and exception checks pass on the routed GDS.
 - The project's own checks pass: the four-state Icarus run (`make sim-icarus`),
@@ -85,7 +91,7 @@ Open:
   payload bits, hold -62.4 ps in shift mode on the two reset synchronizers'
   first stages, clock slew 68.6 ps at TT on 8 completion capture flops, and 16
   to 26 pins up to 20 ps over the 320 ps slew limit. The ECO stage answers each
-  of them; its sign-off run is the next step.
+  of them, and its incremental detailed route is the next work (runs/eco_1.rst).
 - RC fit: 4 of the 500 worst paths (the short port paths to `axi_awready` and
   `axi_wready`, about 215 ps) lie 5.7% from extraction with the fitted values,
   against the 5% bar (row `rc_fit` in signoff/pending). The fitted values
@@ -128,10 +134,11 @@ the asap7 platform at `$FLOW_HOME`, and rumur for `make model`.
 | `make check` | The test command, as CI runs it: bench and unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make test` | Bench runs and unit tests only |
 | `make model` | Both Murphi protocol models (outside CI) |
-| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco` | The flow, stage by stage, in `build/flow`; `eco` writes the signed-off variant in `build/flow/results/asap7/abacus_wss/eco` |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | The flow, stage by stage, in `build/flow` |
+| `make eco` | The timing ECO on the routed database, as the variant `eco` (its detailed route does not yet work: runs/eco_1.rst) |
 | `make views` | The hand-off views in `build/views` |
 | `make scan-sim`, `make rc-fit`, `make rc-compare` | The scan shift simulation, the RC fit and its 500-path comparison |
-| `make signoff` | Everything from a clean checkout to GDS and the ECO, then the full `signoff run` and each of the project's own checks, counted; only `SIGNOFF PASS` in its log is a sign-off |
+| `make signoff` | Everything from a clean checkout to GDS, then the full `signoff run` and each of the project's own checks, counted; only `SIGNOFF PASS` in its log is a sign-off |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
