@@ -81,4 +81,14 @@ runs/signoff.csv holds the main figures of the last full run, written by
      - not routed
      -
      - eco_1.rst
+   * - signoff-2
+     - 8aed42f
+     - the same full run with the misses of signoff-1 in signoff/pending: SIGNOFF OPEN, 26 passed (record included), 16.5 min on 14 threads
+     - -9.7
+     - -15.6
+     - +8.7 func, -62.4 shift
+     -
+     - 0 (DRC and LVS passed)
+     - 11,239
+     - signoff_1.rst
 

@@ -57,7 +57,8 @@ timing view only.
 The block is **not signed off**. The first full `signoff run` on the routed
 GDS (run signoff-1, runs/signoff_1.rst) ended SIGNOFF FAIL with 25 checks
 passed and three failed: slack, clocks and electrical. Each miss stands in
-signoff/pending with its figure, so the same run now ends SIGNOFF OPEN. The
+signoff/pending with its figure, and the same run repeated with that list
+(signoff-2) ends SIGNOFF OPEN with 26 checks passed. The
 scripted ECO stage that answers them (flow/eco.tcl, `make eco`) made its edits,
 but its detailed route did not stay incremental and was stopped (run eco-1,
 runs/eco_1.rst), so sign-off stays on route-b's database.
