@@ -69,12 +69,12 @@
       "+test=dependency",
       "+test=errors",
       "+test=registers",
-      "+test=reset_core +seed=7",
-      "+test=reset_cfg +seed=8",
-      "+test=reset_both +seed=9",
+      "+test=reset_core +seed=7 +start_offset=-301 +verilator+rand+reset+2 +verilator+seed+7 +sram_random",
+      "+test=reset_cfg +seed=8 +start_offset=-3 +verilator+rand+reset+2 +verilator+seed+8 +sram_random",
+      "+test=reset_both +seed=9 +start_offset=0 +verilator+rand+reset+2 +verilator+seed+9 +sram_random",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=cases +start_offset=300 +seed=21 +verilator+rand+reset+2 +verilator+seed+21"
+      "+test=cases +start_offset=301 +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +sram_random"
     ]
   },
   "spec": "doc/interface.rst",

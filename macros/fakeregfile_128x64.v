@@ -12,6 +12,20 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
+`ifndef SYNTHESIS
+  // a random start in Verilator gives every word of an array one value, so a run
+  // with +sram_random draws each word from the run's seed instead
+  integer word;
+
+  initial begin
+    if ($test$plusargs("sram_random")) begin
+      for (word = 0; word < 128; word = word + 1)
+        mem[word] = {$urandom, $urandom};
+      $display("- %m: words 0 to 2 start as %h %h %h", mem[0], mem[1], mem[2]);
+    end
+  end
+`endif
+
   always @(posedge wclk) begin
     if (wen_in)
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);

@@ -63,7 +63,7 @@ module abacus_wss_tb;
   initial begin : assertion_hold
     string name;
     int low_edges;
-    if ($value$plusargs("test=%s", name) && name == "cases") begin
+    if ($value$plusargs("test=%s", name) && (name == "cases" || $test$plusargs("start_offset="))) begin
       $assertoff;
       low_edges = 0;
       while (low_edges < 4) begin

@@ -114,6 +114,7 @@ package wss_bench_pkg;
     bit drv_rst_cfg_n = 0;
     int clears_acted = 0;
     int clears_kept = 0;
+    int clear_phase_points [2] = '{default: 0};
     longint clear_lo = 0;
     longint clear_hi = 0;
 
@@ -2448,6 +2449,8 @@ package wss_bench_pkg;
       // even when its write was taken before the reset
       lo = write_result.request_edge;
       hi = write_result.response_edge >= 0 ? write_result.response_edge + 4 : fall + 8;
+      if (accepted && fall >= lo && fall <= hi)
+        clear_phase_points[fall[0]]++;
       if (core && !(accepted && write_result.request_edge > fall)) begin
         clear_lo = fall;
         clear_hi = core_ready_edge;
@@ -2766,6 +2769,10 @@ package wss_bench_pkg;
       put_feed_mode(FEED_OFF);
       $display("clear crossing: %0d points, the counters show %0d clears and %0d points without one", clears_acted + clears_kept,
                clears_acted, clears_kept);
+      $display("clear crossing: the reset fell %0d times in the first clk_core cycle of clk_cfg and %0d in the second",
+               clear_phase_points[1], clear_phase_points[0]);
+      if (clear_phase_points[0] == 0 || clear_phase_points[1] == 0)
+        bench_fail("clear crossing: the reset fell in only one of the two clk_core cycles of clk_cfg");
       drain("clear crossing");
       check_empty("clear crossing");
       clear_counters_quiet();

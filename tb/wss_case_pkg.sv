@@ -778,8 +778,7 @@ package wss_case_pkg;
       foreach (scramble_ready[c])
         scramble_ready[c] = 30 * scramble_rng.range(0, 3);
       cycles = scramble_rng.range(300, 500);
-      $display("start state: the simulator gave no random initial state, so it is built from the ports with %0d cycles of random traffic",
-               cycles);
+      $display("scrambled start: %0d cycles of random traffic", cycles);
       put_drv_rst_core_n(1'b1);
       put_drv_rst_cfg_n(1'b1);
       put_scramble_new(1);
@@ -815,32 +814,15 @@ package wss_case_pkg;
                scramble_beats, scramble_completions, writes, reads, vif.cycle, vif.disp_valid);
     endtask
 
-    // Each reset at its minimum length from a state other than the reset state. That is the simulator's random
-    // flop state where it gives one, else the state that scramble_start leaves. A positive offset brings rst_cfg_n
+    // Each reset at its minimum length from a state other than the reset state. A positive offset brings rst_cfg_n
     // down that many cycles after rst_core_n, a negative one the other way round.
-    task automatic random_start();
-      longint offset;
+    task automatic start_resets(input longint offset);
       longint gap;
       longint core_fall;
       longint core_rise;
       longint cfg_fall;
       longint cfg_rise;
-      offset = 300;
-      void'($value$plusargs("start_offset=%d", offset));
       gap = offset < 0 ? -offset : offset;
-      if (offset > 0)
-        put_drv_rst_cfg_n(1'b1);
-      if (offset < 0)
-        put_drv_rst_core_n(1'b1);
-      put_core_hold_checks(0);
-      put_cfg_hold_checks(0);
-      put_cfg_output_checks(0);
-      wait (vif.start_sampled);
-      $display("start state: %0d of %0d output flop bits set", vif.start_ones, vif.start_bits);
-      if (vif.start_ones == 0)
-        scramble_start();
-      put_agent_on(1);
-
       if (offset == 0) begin
         reset_now(1, 1, reset_low_cycles(1, 1), 0, core_fall, core_rise);
         cfg_fall = core_fall;
@@ -880,8 +862,60 @@ package wss_case_pkg;
       end
       wait_cfg_ready();
       wait_core_ready(core_rise, "random start");
-      $display("random start: rst_core_n low from edge %0d to %0d, rst_cfg_n from %0d to %0d", core_fall + 1, core_rise,
-               cfg_fall + 1, cfg_rise);
+      $display("resets: rst_core_n low from edge %0d to %0d (falling in the %s clk_core cycle of clk_cfg), rst_cfg_n from %0d to %0d (%s)",
+               core_fall + 1, core_rise, cycle_of_cfg(core_fall), cfg_fall + 1, cfg_rise, cycle_of_cfg(cfg_fall));
+    endtask
+
+    // clk_cfg rises at odd edges
+    function automatic string cycle_of_cfg(longint edge_number);
+      if (edge_number[0])
+        return "first";
+      return "second";
+    endfunction
+
+    function automatic longint start_offset();
+      longint offset;
+      offset = 300;
+      void'($value$plusargs("start_offset=%d", offset));
+      return offset;
+    endfunction
+
+    // The simulator's random flop state where it gives one, else the state that scramble_start leaves. Verilator
+    // starts every word of an SRAM array equal, so a random flop start also needs +sram_random for the macros.
+    task automatic random_start();
+      longint offset;
+      offset = start_offset();
+      if (offset > 0)
+        put_drv_rst_cfg_n(1'b1);
+      if (offset < 0)
+        put_drv_rst_core_n(1'b1);
+      put_core_hold_checks(0);
+      put_cfg_hold_checks(0);
+      put_cfg_output_checks(0);
+      wait (vif.start_sampled);
+      $display("start state: %0d of %0d output flop bits set", vif.start_ones, vif.start_bits);
+      if (vif.start_ones == 0) begin
+        $display("start state: the simulator gave no random initial state, so it is built from the ports");
+        scramble_start();
+      end
+      else if (!$test$plusargs("sram_random"))
+        bench_fail("random start: the flops start random but the SRAM words start equal, as +sram_random is missing");
+      put_agent_on(1);
+      start_resets(offset);
+    endtask
+
+    // The same from a state built by random port traffic after the block has been in use. The model does not
+    // follow that traffic, so every dispatch port stays closed until the core reset has acted.
+    task automatic scrambled_start();
+      put_agent_on(0);
+      set_ready(8'hFF, 0);
+      put_ready_watch_from(NEVER);
+      put_core_hold_checks(0);
+      put_cfg_hold_checks(0);
+      put_cfg_output_checks(0);
+      scramble_start();
+      put_agent_on(1);
+      start_resets(start_offset());
     endtask
 
     // pool 5 and pool 6 idle with their ports open beside a full pool 0; pool 5 steals only when enabled
@@ -904,7 +938,8 @@ package wss_case_pkg;
 
     // a reset at one clk_core edge of a register transfer: kind 0 writes STEAL_ENABLE (a level into clk_core),
     // kind 1 reads JOBS_DISPATCHED (a copy out of clk_core); offset counts from the edge after which valid rises
-    task automatic sweep_point(input int kind, input int offset, input bit core, input bit cfg, output longint span);
+    task automatic sweep_point(input int kind, input int offset, input bit core, input bit cfg, output longint span,
+                               output longint reset_edge);
       axi_request_t request;
       axi_result_t result;
       bit [63:0] job;
@@ -961,6 +996,7 @@ package wss_case_pkg;
         end
       join
       span = result.response_edge - start;
+      reset_edge = fall;
       if (cfg)
         wait_cfg_ready();
       if (core)
@@ -1016,20 +1052,31 @@ package wss_case_pkg;
       check_counters(what, 0);
     endtask
 
+    // A transfer spans both clk_core cycles of several clk_cfg cycles, so the reset must fall at least once in
+    // each of the two between valid and the response.
     task automatic reset_sweep(input bit core, input bit cfg);
       longint measured;
       longint span;
-      int points;
+      longint reset_edge;
+      int phase_points [2];
       string transfer;
-      points = 0;
+      string resets;
+      resets = core && cfg ? "core and cfg" : core ? "core" : "cfg";
       for (int kind = 0; kind < 2; kind++) begin
-        sweep_point(kind, 0, 0, 0, measured);
+        sweep_point(kind, 0, 0, 0, measured, reset_edge);
         transfer = kind == 0 ? "STEAL_ENABLE write" : "counter read";
         $display("%s: response %0d cycles after valid", transfer, measured);
+        phase_points = '{default: 0};
         for (int offset = -1; offset <= measured; offset++) begin
-          sweep_point(kind, offset, core, cfg, span);
-          points++;
+          sweep_point(kind, offset, core, cfg, span, reset_edge);
+          if (offset >= 0)
+            phase_points[reset_edge[0]]++;
         end
+        $display("%s with %s reset: %0d points in the first clk_core cycle of clk_cfg, %0d in the second", transfer,
+                 resets, phase_points[1], phase_points[0]);
+        if (phase_points[0] == 0 || phase_points[1] == 0)
+          bench_fail($sformatf("%s with %s reset: the reset fell in only one of the two clk_core cycles of clk_cfg",
+                               transfer, resets));
       end
     endtask
 
@@ -1040,10 +1087,15 @@ package wss_case_pkg;
       return only == name;
     endfunction
 
-    // from a random start: the reset state, the open points, the model's counterexamples, resets across transfers
+    // from a random start: the reset state, the same after port traffic, the open points, the model's
+    // counterexamples, resets across transfers
     task automatic test_cases();
       if (part("reset_state"))
         check_reset_state("random start");
+      if (part("scrambled_start") && vif.start_ones != 0) begin
+        scrambled_start();
+        check_reset_state("scrambled start");
+      end
       if (part("steal_order"))
         test_steal_order();
       if (part("deque_last_entry"))
@@ -1077,6 +1129,10 @@ package wss_case_pkg;
       join_none
       if (test_name == "cases")
         random_start();
+      else if ($test$plusargs("start_offset=")) begin
+        random_start();
+        check_reset_state("random start");
+      end
       else
         super.start();
     endtask

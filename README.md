@@ -73,10 +73,13 @@ Closed:
 - Specification, plan, review table and both Murphi models (`make model`).
 - RTL freeze at commit 8aed42f. The outline is fixed in flow/config.mk and is a
   locked goal (die area at most 30,320.5 um2).
-- The bench passes all 12 runs on RTL, and coverage and mutants pass again
-  (commit ae937b3): the run `test=cases` resets at the minimum length from a
-  random flop state where the simulator gives one, and from a state built by
-  random port traffic where it does not (the mutant build).
+- The bench passes all 12 runs on RTL. Four of them (`test=cases` and the
+  three reset runs, seeds 21, 7, 8 and 9) start from a random state, every flop
+  and every SRAM word drawn from the run's seed, and apply the resets at their
+  minimum length alone, overlapping and together. `test=cases` then repeats
+  them from a state built by random port traffic. The reset sweeps across the
+  register transfers between the clocks fail unless the reset falls in both
+  clk_core cycles of a clk_cfg cycle.
 - Every check of `signoff run` on release-1's routed database (27 passed),
   with setup and hold in both modes at SS, TT and FF, clock and signal slew,
   DRC, LVS, IR drop, gatesim, equivalence, coverage and mutants.
@@ -111,9 +114,12 @@ Open:
   banks to refuse a set-up in one cycle, which set-ups never do, and pool 6's
   SRAM write enable stuck at 1 only writes the slot being vacated.
 - The grant that waits for a refill (a protocol-model case) cannot be reached
-  from the ports; the bench drives the nearest state. SRAM words start equal,
-  not individually random, in the RTL runs, and the zero-start path of
-  `test=cases` is exercised only by the mutant build.
+  from the ports (tests/cases/deque_grant_waits_for_refill.rst gives the
+  reason). The bench drives the nearest state, and the pool's unit test covers
+  the case itself. From a random start the two resets fall together only in
+  the second clk_core cycle of clk_cfg, because the bench's 12 runs are all
+  taken. Coverage and mutants have not yet been run on the bench with these
+  random starts.
 - The steal and release latencies are exactly at their bound of 6 cycles.
 - The SRAM timing views are typical only, and sign-off derates them by 10%.
 
