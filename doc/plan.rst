@@ -347,6 +347,19 @@ gives the table of the last run beside the margins used.
 Sign-off itself carries only the 35 ps setup and 8 ps hold uncertainty and the
 5% OCV.
 
+Hold repair
+-----------
+
+The flow repairs hold at FF with a margin of 15 ps over the 8 ps uncertainty,
+because release-1 lost 10.3 ps of hold slack from global route to the flow's
+extracted report. Delay cells (``HB1xp67`` to ``HB4xp67`` of every flavour in
+use) are barred everywhere except in hold repair after the clock tree. The
+resizer takes the one with the most delay for its area, the RVT ``HB4xp67``. A
+second pass then repairs with buffers the few ends whose setup slack is shorter
+than a delay cell, such as the reset synchronizers' inputs. Hold repair after
+global routing uses buffers. The ECO stage frees the delay cells again and puts
+one on each end that its repair leaves under the margin.
+
 Unit interfaces
 ---------------
 

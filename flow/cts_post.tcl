@@ -161,6 +161,10 @@ repair_timing_helper -setup
 unset_dont_use $::env(WSS_HOLD_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(WSS_HOLD_CELLS)
+
+# A delay cell is slower than the setup slack of a few ends allows (the reset synchronizers' inputs), so those
+# take buffers in a second pass.
+repair_timing_helper -hold
 limit_slvt $::env(WSS_SLVT_MAX_PERCENT)
 
 detailed_placement

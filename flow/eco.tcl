@@ -102,7 +102,7 @@ repair_timing -hold -hold_margin $::env(WSS_ECO_HOLD_MARGIN)
 # repair_timing -hold can leave a few ends below the margin in every round (RSZ-0064), so each such register
 # input gets a delay cell of its own
 set fast [lindex $::env(CORNERS) 1]
-set delay_cell [lindex $::env(WSS_HOLD_CELLS) end]
+set delay_cell $::env(WSS_HOLD_DELAY_CELL)
 set hold_cells 0
 for {set round 0} {$round < 4} {incr round} {
   set ends {}

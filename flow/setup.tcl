@@ -71,7 +71,16 @@ foreach size {4 6f 8 12f 16f} {
   require {[llength [lib_cell_names $name]] == 1} "clock buffer $name not found"
   lappend clock_buffers $name
 }
-set hold_cells [lib_cell_names HB*$suffix]
+
+# Hold repair takes the delay cell with the most delay for its area, which is the RVT HB4xp67. With only the
+# primary flavour's delay cells free it took BUFx2 of RVT instead and needed about twice as many cells.
+set hold_cells {}
+foreach vt $::env(ASAP7_USE_VT) {
+  lappend hold_cells {*}[lib_cell_names HB*_ASAP7_75t_[string map {VT ""} $vt]]
+}
+set slowest [expr {"RVT" in $::env(ASAP7_USE_VT) ? "R" : $primary}]
+set hold_delay_cell HB4xp67_ASAP7_75t_$slowest
+require {[llength [lib_cell_names $hold_delay_cell]] == 1} "delay cell $hold_delay_cell not found"
 
 set out [open $output_dir/technology.mk w]
 puts $out "export MIN_ROUTING_LAYER = $min_layer"
@@ -79,6 +88,7 @@ puts $out "export MAX_ROUTING_LAYER = $max_layer"
 puts $out "override export DONT_USE_CELLS = [join [lsort -unique $dont_use]]"
 puts $out "export CTS_BUF_LIST = [join $clock_buffers]"
 puts $out "export WSS_HOLD_CELLS = [join $hold_cells]"
+puts $out "export WSS_HOLD_DELAY_CELL = $hold_delay_cell"
 puts $out "export WSS_SCANLESS_FLOPS = [join $no_twin]"
 puts $out "export LAYER_PARASITICS_FILE = $output_dir/layer_rc.tcl"
 close $out

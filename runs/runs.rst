@@ -154,3 +154,13 @@ from commit a9fbb72); the RC comparison's 5 paths outside 5% stay open.
      - 0 (DRC and LVS passed)
      - 10,494
      - release_1.rst
+   * - hold-1
+     - 8aed42f
+     - clock tree (six trials) and global route (one) on release-2's placement; delay cells of every flavour for hold repair take the hold cells at global route from 4,328 (5.8%) to 2,536 (3.5%)
+     - +13.0
+     - 0
+     - +14.9
+     - 0
+     - not run
+     - 10,582
+     - hold_1.rst

@@ -95,11 +95,14 @@ Closed:
 Open:
 - RC fit: 5 of the 500 worst paths lie 6.4 to 8.6% from extraction, all
   ready outputs behind the reset gate (row `rc_fit` in signoff/pending).
-- Hold buffers are 5.8% of the cells at global route, above the 3% at which
-  the block counts as unfinished. Three quarters sit on short flop-to-flop
-  paths (scan links and shifting registers) where the fast corner's
-  clock-to-output does not cover the SDFHx1 hold time, the 8 ps uncertainty
-  and the 15 ps hold margin (runs/closure_1.rst).
+- Hold cells are 5.8% of the cells at global route in the release run, above
+  the 3% at which the block counts as unfinished. Hold repair had used RVT
+  `BUFx2`, about two a failing end, because only the LVT delay cells were free
+  (runs/hold_1.rst). The flow now frees the delay cells of every flavour, which
+  took the share to 3.5% at global route in trial hold-1. That change has not
+  yet been through detailed routing and sign-off, and the rest is about one
+  cell for each of 2,150 short flop-to-flop ends under the 8 ps uncertainty and
+  15 ps margin at FF.
 - The ECO route can stop on DRT-1231 in any pass, on pins of nets it did not
   touch; release-1 lost 70 minutes that way before the ECO stage was changed to
   pass a database without violations through. An ECO with real edits is still
