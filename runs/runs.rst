@@ -154,6 +154,16 @@ from commit a9fbb72); the RC comparison's 5 paths outside 5% stay open.
      - 0 (DRC and LVS passed)
      - 10,494
      - release_1.rst
+   * - release-2
+     - 8aed42f
+     - make signoff from a fresh clone of 0bc8800, once, start to end (2 h 10 min on 12 threads, detailed route 72 min, 0 violations); ECO passed through; SIGNOFF PASS, 27 passed; every figure equal to release-1's
+     - +4.5
+     - 0
+     - +7.4 func and shift
+     - 0
+     - 0 (DRC and LVS passed)
+     - 10,494
+     - release_2.rst
    * - hold-1
      - 8aed42f
      - clock tree (six trials) and global route (one) on release-2's placement; delay cells of every flavour for hold repair take the hold cells at global route from 4,328 (5.8%) to 2,536 (3.5%)
