@@ -815,14 +815,18 @@ package wss_case_pkg;
     endtask
 
     // Each reset at its minimum length from a state other than the reset state. A positive offset brings rst_cfg_n
-    // down that many cycles after rst_core_n, a negative one the other way round.
-    task automatic start_resets(input longint offset);
+    // down that many cycles after rst_core_n, a negative one the other way round. With a phase given, the first
+    // reset waits up to one edge so that it falls in that clk_core cycle of clk_cfg.
+    task automatic start_resets(input longint offset, input string phase = "");
       longint gap;
       longint core_fall;
       longint core_rise;
       longint cfg_fall;
       longint cfg_rise;
       gap = offset < 0 ? -offset : offset;
+      if (phase != "" && cycle_of_cfg(vif.cycle) != phase)
+        step();
+
       if (offset == 0) begin
         reset_now(1, 1, reset_low_cycles(1, 1), 0, core_fall, core_rise);
         cfg_fall = core_fall;
@@ -864,6 +868,9 @@ package wss_case_pkg;
       wait_core_ready(core_rise, "random start");
       $display("resets: rst_core_n low from edge %0d to %0d (falling in the %s clk_core cycle of clk_cfg), rst_cfg_n from %0d to %0d (%s)",
                core_fall + 1, core_rise, cycle_of_cfg(core_fall), cfg_fall + 1, cfg_rise, cycle_of_cfg(cfg_fall));
+      if (phase != "" && (cycle_of_cfg(core_fall) != phase || cycle_of_cfg(cfg_fall) != phase))
+        bench_fail($sformatf("resets: meant to fall in the %s clk_core cycle of clk_cfg, but rst_core_n fell in the %s and rst_cfg_n in the %s",
+                             phase, cycle_of_cfg(core_fall), cycle_of_cfg(cfg_fall)));
     endtask
 
     // clk_cfg rises at odd edges
@@ -905,7 +912,8 @@ package wss_case_pkg;
     endtask
 
     // The same from a state built by random port traffic after the block has been in use. The model does not
-    // follow that traffic, so every dispatch port stays closed until the core reset has acted.
+    // follow that traffic, so every dispatch port stays closed until the core reset has acted. Both resets fall
+    // together in the first clk_core cycle of clk_cfg, because the reset_both run only reaches the second.
     task automatic scrambled_start();
       put_agent_on(0);
       set_ready(8'hFF, 0);
@@ -915,7 +923,7 @@ package wss_case_pkg;
       put_cfg_output_checks(0);
       scramble_start();
       put_agent_on(1);
-      start_resets(start_offset());
+      start_resets(0, "first");
     endtask
 
     // pool 5 and pool 6 idle with their ports open beside a full pool 0; pool 5 steals only when enabled

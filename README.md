@@ -119,9 +119,10 @@ Open:
 - The grant that waits for a refill (a protocol-model case) cannot be reached
   from the ports (tests/cases/deque_grant_waits_for_refill.rst gives the
   reason). The bench drives the nearest state, and the pool's unit test covers
-  the case itself. From a random start the two resets fall together only in
-  the second clk_core cycle of clk_cfg, because the bench's 12 runs are all
-  taken.
+  the case itself. From the simulator's random start the two resets fall
+  together only in the second clk_core cycle of clk_cfg (run reset_both),
+  because the bench's 12 runs are all taken. The first cycle is reached from the
+  state that random port traffic leaves in `test=cases`.
 - The steal and release latencies are exactly at their bound of 6 cycles.
 - The SRAM timing views are typical only, and sign-off derates them by 10%.
 
