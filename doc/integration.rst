@@ -18,7 +18,7 @@ A clk_cfg that is not edge-aligned breaks the block.
 Both clocks must run during a reset.
 
 The block's clock trees give these mean arrivals at the registers, measured by
-sign-off on the routed database of run release-1 (estimates where a macro's
+sign-off on the routed database of run release-3 (estimates where a macro's
 typical-only view enters).
 The chip's clock unit must align the two clocks at the block's pins, since the
 trees are balanced to each other inside the block.
@@ -31,15 +31,15 @@ trees are balanced to each other inside the block.
      - TT
      - FF
    * - clk_core
-     - 385.3 ps
-     - 283.7 ps
-     - 228.2 ps
+     - 386.6 ps
+     - 284.3 ps
+     - 228.8 ps
    * - clk_cfg
-     - 420.9 ps
-     - 311.7 ps
-     - 247.0 ps
+     - 421.8 ps
+     - 312.6 ps
+     - 248.0 ps
 
-At SS the clk_cfg registers are clocked 36 ps after the clk_core mean, and the
+At SS the clk_cfg registers are clocked 35 ps after the clk_core mean, and the
 paths between the two clocks meet setup and hold with that offset.
 
 Resets
@@ -276,7 +276,7 @@ The feed points that sign-off uses are listed in signoff/abacus_wss.power.toml,
 16 um pads on the M9 straps, VSS offset from VDD by half a pitch.
 The 3% is the block's whole share, so a chip-level drop in the bumps and the
 package must be budgeted on top of it.
-Sign-off read a static drop of 1.53% on the routed database of release-1, with the SRAMs at 1.5 mW each; it is an estimate, because the
+Sign-off read a static drop of 1.53% on the routed database of release-3, with the SRAMs at 1.5 mW each; it is an estimate, because the
 macros' power comes from a typical view.
 
 Outline and views

@@ -223,9 +223,10 @@ every port path. The check fails when any ratio of estimated to extracted delay
 lies more than 5% from 1, or when fewer than 500 paths were compared.
 
 The figures in this section are those of the run named here. The current
-result is that of run route-b (RTL ``8aed42f``), and the comparison fails.
+result is that of run release-3 (commit e689374), the run that signs off, and
+the comparison fails on five paths.
 
-.. list-table:: Comparison, run route-b (RTL 8aed42f)
+.. list-table:: Comparison, run release-3 (commit e689374)
    :header-rows: 1
 
    * - Quantity
@@ -233,11 +234,11 @@ result is that of run route-b (RTL ``8aed42f``), and the comparison fails.
    * - paths compared
      - 500
    * - ratio estimated/extracted
-     - 0.9730 to 1.0774
+     - 0.9692 to 1.0732
    * - paths outside 5%
-     - 4
+     - 5
 
-.. list-table:: Paths outside 5%, run route-b (RTL 8aed42f)
+.. list-table:: Paths outside 5%, run release-3 (commit e689374)
    :header-rows: 1
 
    * - Endpoint
@@ -245,21 +246,30 @@ result is that of run route-b (RTL ``8aed42f``), and the comparison fails.
      - Estimated (ps)
      - Ratio
    * - ``cpl1_ready``
-     - 750.2
-     - 808.3
-     - 1.0774
-   * - ``cpl0_ready``
-     - 717.8
-     - 764.2
-     - 1.0647
+     - 732.0
+     - 785.6
+     - 1.0732
    * - ``axi_awready``
-     - 214.8
-     - 227.0
-     - 1.0568
+     - 171.5
+     - 183.3
+     - 1.0685
    * - ``axi_wready``
-     - 214.4
-     - 226.5
-     - 1.0565
+     - 170.8
+     - 182.3
+     - 1.0674
+   * - ``cpl0_ready``
+     - 762.3
+     - 813.0
+     - 1.0664
+   * - ``axi_arready``
+     - 167.2
+     - 177.2
+     - 1.0603
+
+The same five ports were outside in release-1 and release-2 (worst 1.0856 on
+``axi_awready``), and four of them in route-b. The diagnosis below was made on
+route-b's databases, whose paths run through the same reset gate and port
+wires.
 
 ``compare.py`` exits with status 1 for paths outside the tolerance and 2 for a
 missing or malformed table, so ``make rc-compare-fails`` can require the first.
@@ -517,15 +527,15 @@ with a margin that covers the drop in worst slack to the start of the next
 stage (see the plan, Stage margins). Sign-off itself carries only the SDC's
 35 ps setup and 8 ps hold uncertainty and the 5% OCV.
 
-.. list-table:: Margins used and drops, runs flow-d8 and route-b (no margins) and release-1 (commit 69668ef)
+.. list-table:: Margins used and drops, runs flow-d8 and route-b (no margins) and release-3 (commit e689374)
    :header-rows: 1
 
    * - Stage
      - Margin used (ps)
      - Drop measured without margins (ps)
-     - WNS at the stage's end in release-1 (ps)
-     - WNS at the start of the next stage's repair in release-1 (ps)
-     - Drop in release-1 (ps)
+     - WNS at the stage's end in release-3 (ps)
+     - WNS at the start of the next stage's repair in release-3 (ps)
+     - Drop in release-3 (ps)
    * - Placement
      - 60, and 120 on clock-gate enables
      - 121.3, almost all on clock-gate enables
@@ -536,26 +546,28 @@ stage (see the plan, Stage margins). Sign-off itself carries only the SDC's
      - 60
      - 62.9
      - +17.4
-     - -13.4 (global route)
-     - 30.8
+     - -34.2 (global route)
+     - 51.6
    * - Global route
      - 10
      - 10.0
-     - +17.8
-     - +4.0 (detailed route, extracted, before the ECO stage)
-     - 13.8
+     - +13.0
+     - +15.1 (detailed route, extracted, before the ECO stage)
+     - -2.1
 
 Each margin was set to the drop that it covers, rounded down to 10 ps, and the
-placement figure was split between the enables and the rest. In release-1 the
+placement figure was split between the enables and the rest. In release-3 the
 placement repair could not reach its margin (it ended at +20.0 ps against 60),
 and the drop to the built tree was 74.9 ps, within the 120 ps given on the
 clock-gate enables but above the 60 ps on the rest. The clock-tree repair ended
-at +17.4 ps against its 60 ps margin, and the drop to global route (30.8 ps)
-lies inside that margin, so global-route repair started from -13.4 ps and
-closed at +17.8 ps. From global route to the extracted routed database the
-worst slack fell by 13.8 ps against the 10 ps margin, and the routed database
-kept +4.0 ps in the flow's report (+4.5 ps at sign-off). The margins stay as
-set, since each stage's repair, not the margin, is what ended short. ``make
-stage-margins`` gave the same drops on this run.
+at +17.4 ps against its 60 ps margin, and the drop to global route (51.6 ps)
+lies inside that margin. It is 20.8 ps more than in release-1 (30.8 ps), the
+run before hold repair took delay cells, and the path behind the larger drop
+has not been traced. Global-route repair started from -34.2 ps and
+closed at +13.0 ps. From global route to the extracted routed database the
+worst slack rose by 2.1 ps, where release-1 lost 13.8 ps, so the routed
+database kept +15.1 ps in the flow's report (+15.5 ps at sign-off). The
+margins stay as set, since each stage's repair, not the margin, is what ended
+short. ``make stage-margins`` gave these drops on this run.
 ``make stage-margins`` writes the table of a run from its stage reports and the
 ECO stage's extracted figure.

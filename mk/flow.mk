@@ -118,8 +118,10 @@ stage-margins:
 
 .PHONY: stage-margins
 
-# the README's layout picture, scaled down from the final report's image
-LAYOUT_IMAGE ?= $(ECO_REPORTS)/final_all.webp.png
+# the README's layout picture, scaled down from the final report's image. An ECO stage that passed the routed
+# database through writes no image, and the base run's image then shows the same layout.
+LAYOUT_IMAGE ?= $(firstword $(wildcard $(ECO_REPORTS)/final_all.webp.png $(FLOW_REPORTS)/final_all.webp.png) \
+                  $(ECO_REPORTS)/final_all.webp.png)
 layout-picture:
 	convert $(LAYOUT_IMAGE) -resize 800x -colors 256 doc/layout_routed.png
 

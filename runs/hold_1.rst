@@ -126,5 +126,6 @@ and then with buffers for the ends that a delay cell would break (the commit
 that adds this record). The share at global route falls from 5.8% to 3.5%, still above 3%.
 The rest is one hold cell for each of about 2,150 short flop-to-flop ends that
 fail the 8 ps uncertainty and 15 ps margin at FF.
-The change has been judged at the clock tree and global route only. It has not
-yet been through detailed routing, the ECO stage or sign-off.
+Run release-3 then took the change from a clean checkout through detailed
+routing and sign-off (SIGNOFF PASS, 2,536 hold cells at global route, hold
++6.6 ps at FF).

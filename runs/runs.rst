@@ -9,7 +9,10 @@ runs/signoff.csv holds the main figures of the last full run, written by
 ``signoff run --record``, against which the record check compares later runs.
 
 Release 1.0 of ``abacus_wss`` is run release-1 (SIGNOFF PASS, sign-off checks
-from commit a9fbb72); the RC comparison's 5 paths outside 5% stay open.
+from commit a9fbb72), rebuilt unchanged by run release-2 from its commit alone.
+Release 1.1 is run release-3 (SIGNOFF PASS, commit e689374), a single
+``make signoff`` from a clean checkout. In both the RC comparison's 5 paths
+outside 5% stay open.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +177,13 @@ from commit a9fbb72); the RC comparison's 5 paths outside 5% stay open.
      - not run
      - 10,582
      - hold_1.rst
+   * - release-3
+     - 8aed42f
+     - make signoff from a fresh clone of e689374, once, start to end (2 h 10 min on 12 threads, detailed route 71 min, 0 violations); ECO passed through; SIGNOFF PASS, 27 passed; hold cells 2,536 (3.5%) at global route
+     - +15.5
+     - 0
+     - +6.6 func and shift
+     - 0
+     - 0 (DRC and LVS passed)
+     - 10,429
+     - release_3.rst

@@ -19,55 +19,59 @@ around the block in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The RTL is frozen at commit 8aed42f. Run release-1 (runs/release_1.rst) signs
-the block off: `signoff run` on its routed database ended
+The RTL is frozen at commit 8aed42f. Release 1.1 is run release-3
+(runs/release_3.rst): one `make signoff` from a fresh clone of commit e689374
+into an empty build folder, start to end, which ended
 **SIGNOFF PASS abacus_wss: 27 passed** (not applicable: lock, frozen, antenna,
-rebuilt, levels, faults, record), with the flow and the sign-off checks run from
-commit a9fbb72. The run is `make signoff` from a fresh clone into an empty
-build folder; it was restarted once after its detailed route, when the ECO
-stage was changed to pass a database without violations through, and the
-stages already built were kept (runs/release_1.rst gives every step).
-The project's own RC comparison still fails on 5 of 500 paths (signoff/pending).
+rebuilt, levels, faults, record). Of the 13 steps of `make signoff`, 12 passed
+and the project's own RC comparison failed on 5 of 500 paths
+(signoff/pending). The figures below are that run's.
+Release 1.0 (run release-1) was rebuilt unchanged from its commit alone by run
+release-2 (runs/release_2.rst).
 Figures that pass through the SRAMs, and power and IR drop, are estimates,
 because the macros have a typical timing view only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | +4.5 ps at sign-off (+17.8 ps at global route) | release-1 |
-| Hold at FF | met, 8 ps uncertainty | +7.4 ps at sign-off (+15.0 ps at global route) | release-1 |
-| clk_cfg | 425 MHz, edge-aligned, synchronous | timed with clk_core in one SDC; mean arrivals 425.4 and 423.7 ps at SS after the tree | release-1 |
-| Scan shift | 100 MHz | setup +4.62 ns and hold +7.4 ps in shift mode at sign-off; `make scan-sim` passes all 16 chains | release-1 |
-| Clock slew at TT | 60 ps (sign-off's ASAP7 bar) | clocks check passed, 16 of 16 items | release-1 |
-| Signal slew | Liberty limits (0.32 ns) | electrical check passed, 13 of 13 items | release-1 |
-| Clock insertion delay at SS | gated and free registers together | registers 414.4 to 462.6 ps (spread 48.2 ps) after the tree | release-1 |
-| Hold buffers | about 3% of cells at most | 4,328 cells, 5.8% of 74,815 at global route | release-1 |
-| Cell count | about 50,000, head-cache depth 8 to 16 | 56,674 logic cells at depth 8, buffers and ties aside; 74,815 at global route | trial-depth, release-1 |
+| clk_core setup at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | +15.5 ps at sign-off (+13.0 ps at global route) | release-3 |
+| Hold at FF | met, 8 ps uncertainty | +6.6 ps at sign-off (+14.9 ps at global route) | release-3 |
+| clk_cfg | 425 MHz, edge-aligned, synchronous | timed with clk_core in one SDC; mean arrivals at the port registers 386.6 and 421.8 ps at SS | release-3 |
+| Scan shift | 100 MHz | setup +4.61 ns and hold +6.6 ps in shift mode at sign-off; `make scan-sim` passes all 16 chains | release-3 |
+| Clock slew at TT | 60 ps (sign-off's ASAP7 bar) | 52.4 ps; clocks check passed, 16 of 16 items | release-3 |
+| Signal slew | Liberty limits (0.32 ns) | 307.4 ps worst; electrical check passed, 13 of 13 items | release-3 |
+| Clock insertion delay at SS | gated and free registers together | registers 414.4 to 462.6 ps (spread 48.2 ps) after the tree; gate branch means -9.2 to +13.6 ps from the free mean | release-3 |
+| Hold buffers | about 3% of cells at most | 2,536 cells, 3.5% of 73,025 at global route (4,328, 5.8%, in release-2) | release-3 |
+| Cell count | about 50,000, head-cache depth 8 to 16 | 56,674 logic cells at depth 8, buffers and ties aside; 73,025 at global route | trial-depth, release-3 |
 | Outline | 1.4:1, long edges north and south, fixed at RTL freeze | die 206.03 x 147.17 um (30,320.5 um2), core 200.39 x 142.83 um, fixed | flow-d8 |
-| Starting utilization | 52% | 52.1% at the floorplan; 58.8% at global route | flow-d8, release-1 |
-| Placement density | no crowded bins | densest 10 x 10 um bin 70.0%, 1 of 186 over 70% at global route | release-1 |
-| SLVT share | at most 28% of cells | 6.4% | release-1 |
+| Starting utilization | 52% | 52.1% at the floorplan; 58.6% at global route | flow-d8, release-3 |
+| Placement density | no crowded bins | densest 10 x 10 um bin 69.7%, none over 70% at global route | release-3 |
+| SLVT share | at most 28% of cells | 6.6% | release-3 |
 | Edges | submission and completion north, dispatch south in cluster order, AXI and scan west | held by `make flow-check` | flow-d8 |
-| Routing | no overflow before detailed route, no violation after | 0 overflow at global route; 0 violations after detailed route, 2 h 34 min on 12 threads | release-1 |
-| DRC, LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7 | release-1 |
-| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.53% (estimate) | release-1 |
-| Power on the workload | reported | 53.2 mW, 44.1 of it in the macros (estimate) | release-1 |
+| Routing | no overflow before detailed route, no violation after | 0 overflow at global route; 0 violations after detailed route, 71 min on 12 threads | release-3 |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7 | release-3 |
+| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.37% VDD, 1.53% VSS (estimate) | release-3 |
+| Power on the workload | reported | 53.2 mW (estimate) | release-3 |
 | Pool throughput | `pool_ops_per_kcycle` at least 1000 | 1000 | bench test=workload |
 | Steal latency | at most 6 cycles | 6 | bench test=workload |
 | Release latency | at most 6 cycles | 6 | bench test=workload |
-| Coverage | 90% of lines and branches | passed (100% of lines, 99.5% of branches) | release-1 |
-| Mutants | 26 of 30, 14 of 20 in control logic | passed (28 of 30, 20 of 20 in the bench check of commit 1abe90b, with the random-start reset runs) | release-1 |
-| RC fit | global-route estimate of the 500 worst paths within 5% of extraction | 495 of 500; the 5 outside are the ready ports behind the reset gate, +6.4 to +8.6% (doc/rc_fit.rst) | release-1 |
-| Stage margins | set from the measured drop to the next stage | applied: 60 ps at placement with 60 more on clock-gate enables, 60 at the clock tree, 10 at global route; drops measured from the end of one stage to the start of the next stage's repair: placement to clock tree 74.9 ps, clock tree to global route 30.8 ps, global route to the routed and extracted database 13.8 ps | release-1 |
-| Scan chains | 16, none mixing domains, longest within 10% of its domain's mean | 15 of 784 or 785 on clk_core, 1 of 104 on clk_cfg, linked again leaf by leaf after the tree | release-1 |
+| Coverage | 90% of lines and branches | passed | release-3 |
+| Mutants | 26 of 30, 14 of 20 in control logic | passed (28 of 30, 20 of 20) | release-3 |
+| RC fit | global-route estimate of the 500 worst paths within 5% of extraction | 495 of 500; the 5 outside are the ready ports behind the reset gate, +6.0 to +7.3% (doc/rc_fit.rst) | release-3 |
+| Stage margins | set from the measured drop to the next stage | applied: 60 ps at placement with 60 more on clock-gate enables, 60 at the clock tree, 10 at global route; drops from the end of one stage to the start of the next stage's repair: placement to clock tree 74.9 ps, clock tree to global route 51.6 ps, global route to the routed and extracted database -2.1 ps | release-3 |
+| Scan chains | 16, none mixing domains, longest within 10% of its domain's mean | 15 of 784 or 785 on clk_core, 1 of 104 on clk_cfg, linked again leaf by leaf after the tree | release-3 |
 
 ## Status
 
-Release 1.0 is run release-1: **SIGNOFF PASS** for `abacus_wss`, sign-off
-checks from commit a9fbb72. Of the 13 steps of `make signoff`, 12
-passed (the sign-off run, the Icarus check, the floorplan and scan targets, the
-scan shift simulation, the views and their check, the RC fit and the stage
-margins, each failing check also seen to fail on a bad input) and the RC
-comparison failed on 5 of 500 paths, which stay in signoff/pending. The figures in the table are that run's.
+Release 1.1 is run release-3 at commit e689374: **SIGNOFF PASS** for
+`abacus_wss` from one `make signoff` on a clean checkout. Of the 13 steps of
+`make signoff`, 12 passed (the sign-off run, the Icarus check, the floorplan and
+scan targets, the scan shift simulation, the views and their check, the RC fit
+and the stage margins, each failing check also seen to fail on a bad input) and
+the RC comparison failed on 5 of 500 paths, which stay in signoff/pending.
+The block is therefore signed off by the `signoff` command, and one flow result
+of the specification (the RC fit) is still missed. Commit e64583f, after the
+release, changes only the bench (both resets together in the first clk_core
+cycle of clk_cfg); bench, coverage and mutants pass on it.
 
 Closed:
 - Specification, plan, review table and both Murphi models (`make model`).
@@ -80,10 +84,10 @@ Closed:
   them from a state built by random port traffic. The reset sweeps across the
   register transfers between the clocks fail unless the reset falls in both
   clk_core cycles of a clk_cfg cycle.
-- Every check of `signoff run` on release-1's routed database (27 passed),
+- Every check of `signoff run` on release-3's routed database (27 passed),
   with setup and hold in both modes at SS, TT and FF, clock and signal slew,
   DRC, LVS, IR drop, gatesim, equivalence, coverage and mutants.
-- The reset-pin artefact of the flow's SDC is gone: release-1's global route
+- The reset-pin artefact of the flow's SDC is gone: release-3's global route
   reads its real worst path.
 - The project's own checks, each seen to fail on a bad input: the four-state
   Icarus run, the floorplan and scan targets, the scan shift simulation, the RC
@@ -93,16 +97,18 @@ Closed:
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 Open:
-- RC fit: 5 of the 500 worst paths lie 6.4 to 8.6% from extraction, all
-  ready outputs behind the reset gate (row `rc_fit` in signoff/pending).
-- Hold cells are 5.8% of the cells at global route in the release run, above
-  the 3% at which the block counts as unfinished. Hold repair had used RVT
-  `BUFx2`, about two a failing end, because only the LVT delay cells were free
-  (runs/hold_1.rst). The flow now frees the delay cells of every flavour, which
-  took the share to 3.5% at global route in trial hold-1. That change has not
-  yet been through detailed routing and sign-off, and the rest is about one
-  cell for each of 2,150 short flop-to-flop ends under the 8 ps uncertainty and
-  15 ps margin at FF.
+- RC fit: 5 of the 500 worst paths lie 6.0 to 7.3% from extraction, all
+  ready outputs behind the reset gate (row `rc_fit` in signoff/pending). The
+  estimate overstates the wire capacitance of nets along the die edge and of
+  the clk_core input net, and no per-layer value removes that without making
+  other nets optimistic (doc/rc_fit.rst).
+- Hold cells are 3.5% of the cells at global route, above the 3% at which the
+  block counts as unfinished. Hold repair had used RVT `BUFx2`, about two a
+  failing end, because only the LVT delay cells were free (runs/hold_1.rst).
+  With the delay cells of every flavour free the share fell from 5.8% to 3.5%.
+  The rest is about one cell for each of 2,150 short flop-to-flop ends under
+  the 8 ps uncertainty and 15 ps margin at FF. Linking the scan chains by clock
+  arrival and a 10 ps margin were tried and not kept.
 - The ECO route can stop on DRT-1231 in any pass, on pins of nets it did not
   touch; release-1 lost 70 minutes that way before the ECO stage was changed to
   pass a database without violations through. An ECO with real edits is still
@@ -124,6 +130,7 @@ Open:
   because the bench's 12 runs are all taken. The first cycle is reached from the
   state that random port traffic leaves in `test=cases`.
 - The steal and release latencies are exactly at their bound of 6 cycles.
+- CI took 1,302 s on its last landing, above its aim of 20 minutes.
 - The SRAM timing views are typical only, and sign-off derates them by 10%.
 
 ## Use
