@@ -130,7 +130,9 @@ Open:
   because the bench's 12 runs are all taken. The first cycle is reached from the
   state that random port traffic leaves in `test=cases`.
 - The steal and release latencies are exactly at their bound of 6 cycles.
-- CI took 1,302 s on its last landing, above its aim of 20 minutes.
+- CI took 1,302 s on its last landing, above its aim of 20 minutes. On the
+  machine of runs release-2 and release-3, `.ci/run` from a fresh clone with an
+  empty HOME took 715 s and passed all 12 steps.
 - The SRAM timing views are typical only, and sign-off derates them by 10%.
 
 ## Use
