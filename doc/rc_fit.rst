@@ -562,8 +562,12 @@ and the drop to the built tree was 74.9 ps, within the 120 ps given on the
 clock-gate enables but above the 60 ps on the rest. The clock-tree repair ended
 at +17.4 ps against its 60 ps margin, and the drop to global route (51.6 ps)
 lies inside that margin. It is 20.8 ps more than in release-1 (30.8 ps), the
-run before hold repair took delay cells, and the path behind the larger drop
-has not been traced. Global-route repair started from -34.2 ps and
+run before hold repair took delay cells. The worst paths at the start of
+global-route repair end at the dispatch-data registers of pools 1 and 2, and
+the signed-off worst setup path (to ``g_pool[1].u_pool.u_queue.disp_data[57]``)
+passes a hold cell, ``HB4xp67_ASAP7_75t_R``, that adds 197.5 ps at SS. Such a
+cell is slower than the placement estimate that hold repair checked its setup
+cost with. Global-route repair started from -34.2 ps and
 closed at +13.0 ps. From global route to the extracted routed database the
 worst slack rose by 2.1 ps, where release-1 lost 13.8 ps, so the routed
 database kept +15.1 ps in the flow's report (+15.5 ps at sign-off). The
