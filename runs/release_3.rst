@@ -179,9 +179,10 @@ Against release-2
 
 The worst setup path at sign-off passes a hold cell (``hold13199``,
 ``HB4xp67_ASAP7_75t_R``) that adds 197.5 ps at SS on the way to
-``disp_data[57]``, where it also delays the short path that needed it. Every
-hold cell of the clock tree stage is that one delay cell, since the resizer
-takes a single cell type for hold repair, however small the miss.
+``disp_data[57]``, where it also delays the short path that needed it. Of the
+2,536 hold cells at global route, 2,253 are that delay cell and 283 are
+``BUFx2_ASAP7_75t_R`` (the second pass and global route's repair), since the
+resizer takes a single cell type for each hold repair, however small the miss.
 
 The five paths outside 5% are again the ready ports behind the reset gate
 (``cpl1_ready`` 1.0732, ``axi_awready`` 1.0685, ``axi_wready`` 1.0674,
