@@ -350,15 +350,53 @@ Sign-off itself carries only the 35 ps setup and 8 ps hold uncertainty and the
 Hold repair
 -----------
 
-The flow repairs hold at FF with a margin of 15 ps over the 8 ps uncertainty,
-because release-1 lost 10.3 ps of hold slack from global route to the flow's
-extracted report. Delay cells (``HB1xp67`` to ``HB4xp67`` of every flavour in
-use) are barred everywhere except in hold repair after the clock tree. The
-resizer takes the one with the most delay for its area, the RVT ``HB4xp67``. A
-second pass then repairs with buffers the few ends whose setup slack is shorter
-than a delay cell, such as the reset synchronizers' inputs. Hold repair after
-global routing uses buffers. The ECO stage frees the delay cells again and puts
-one on each end that its repair leaves under the margin.
+The flow repairs hold at FF after the clock tree and again after global
+routing, with a margin over the 8 ps uncertainty that depends on the kind of
+end. Functional ends (register D pins, SRAM inputs and ports) take 15 ps, and
+scan links (a register output to the next register's SI pin) take 10 ps. Each
+margin covers the largest drop of hold slack from the global-route estimate to
+extraction at FF among the ends that repair left within 10 ps of their margin.
+``make hold-margins`` measures it on every full run and fails when an end of
+either class dropped by more than its margin. The margins were set from run
+release-3, in which every end had been repaired to 15 ps.
+
+.. list-table:: Hold drop from global route to extraction at FF, run release-3 (commit e689374)
+   :header-rows: 1
+
+   * - Ends
+     - Margin (ps)
+     - Ends within 10 ps of the margin
+     - Median drop (ps)
+     - 99th percentile (ps)
+     - Largest (ps)
+   * - functional
+     - 15
+     - 649
+     - 0.66
+     - 10.61
+     - 13.39
+   * - scan links
+     - 10
+     - 4,032
+     - 0.59
+     - 1.90
+     - 5.31
+
+A scan link is a short wire between two registers of one clock leaf or of
+neighbouring leaves, without logic, so its estimate and its extraction agree
+closely. The functional ends include the SRAM inputs, whose clock pins hang on
+buffers of their own, and paths through the short nets that the estimate
+overstates. The repair first turns the SI checks off and repairs the
+functional ends to 15 ps, then repairs every end to 10 ps.
+
+Delay cells (``HB1xp67`` to ``HB4xp67`` of every flavour in use) are barred
+everywhere except in hold repair after the clock tree. The resizer takes the one with the most delay
+for its area, the RVT ``HB4xp67``. A second pass then repairs with buffers the
+few ends whose setup slack is shorter than a delay cell, such as the reset
+synchronizers' inputs. Hold repair after global routing uses buffers, because
+the misses left there are a few ps and a delay cell on a completion input cost
+4.1 ps of setup (run hold-2). The ECO stage frees the delay cells again and puts one
+on each end that its repair leaves under the margin.
 
 Unit interfaces
 ---------------

@@ -100,6 +100,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(WSS_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(WSS_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
+export WSS_HOLD_MARGIN_SCAN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(WSS_FLOW)/route_pre.tcl

@@ -158,13 +158,14 @@ utl::info FLW 976 [format "cts: before repair, setup %.1f ps at %s, hold %.1f ps
 
 set ::env(SETUP_SLACK_MARGIN) $::env(WSS_SETUP_MARGIN_CTS)
 repair_timing_helper -setup
+source $::env(WSS_FLOW)/hold.tcl
 unset_dont_use $::env(WSS_HOLD_CELLS)
-repair_timing_helper -hold
+repair_hold
 set_dont_use $::env(WSS_HOLD_CELLS)
 
 # A delay cell is slower than the setup slack of a few ends allows (the reset synchronizers' inputs), so those
 # take buffers in a second pass.
-repair_timing_helper -hold
+repair_hold
 limit_slvt $::env(WSS_SLVT_MAX_PERCENT)
 
 detailed_placement

@@ -60,7 +60,8 @@ check:
 
 # the whole sign-off: every stage from a clean build, the command, then the project's own checks
 SIGNOFF_STEPS = signoff-run sim-icarus flow-check-final floorplan-targets-fail scan-sim scan-sim-fails \
-                views views-check views-check-fails rc-fit rc-compare rc-compare-fails stage-margins
+                views views-check views-check-fails rc-fit rc-compare rc-compare-fails stage-margins \
+                hold-margins hold-margins-fails
 
 signoff-run:
 	signoff run $(CHECK_SIGNOFF) -j $(NUM_CORES) --record

@@ -168,3 +168,33 @@ rc-compare-fails: $(RC_FIT_WORK)/extracted.tsv $(RC_FIT_WORK)/scaled.tsv
 rc-rerun:
 
 .PHONY: rc-fit rc-fit-update rc-compare rc-compare-fails rc-rerun
+
+# hold margins by endpoint class: the drop from the global-route estimate to extraction at FF, beside each margin
+HOLD_WORK ?= $(BUILD)/margins/hold
+HOLD_SLACK_MAX ?= 60
+HOLD_ORFS = $(VIEWS_ORFS) RUN_SCRIPT=$(abspath scripts/margins/hold_slack.tcl) RUN_LOG_NAME_STEM=hold_$(1) \
+	WSS_HOLD_SLACK_MAX=$(HOLD_SLACK_MAX)
+HOLD_MARGINS = python3 scripts/margins/hold_margins.py $(HOLD_WORK)/estimated.tsv $(HOLD_WORK)/extracted.tsv \
+	--functional-margin $(call flow_setting,HOLD_SLACK_MARGIN) --run $(MARGINS_RUN)
+
+$(HOLD_WORK)/estimated.tsv: $(FLOW_RESULTS)/5_1_grt.odb flow/layer_rc_fit.tcl scripts/margins/hold_slack.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call HOLD_ORFS,estimated) WSS_HOLD_ODB=$(abspath $<) WSS_HOLD_PARASITICS=$(abspath flow/layer_rc_fit.tcl) \
+	  WSS_HOLD_OUTPUT=$(abspath $@)
+
+$(HOLD_WORK)/extracted.tsv: $(VIEWS_ODB) $(VIEWS_OUT)_fast.spef scripts/margins/hold_slack.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call HOLD_ORFS,extracted) WSS_HOLD_ODB=$(abspath $<) WSS_HOLD_PARASITICS=$(abspath $(VIEWS_OUT)_fast.spef) \
+	  WSS_HOLD_OUTPUT=$(abspath $@)
+
+hold-margins: $(HOLD_WORK)/estimated.tsv $(HOLD_WORK)/extracted.tsv
+	$(HOLD_MARGINS) --scan-margin $(call flow_setting,WSS_HOLD_MARGIN_SCAN) --report $(HOLD_WORK)/hold_margins.rpt
+
+# passes only when a scan margin of 1 ps, over a band that still holds the links repaired to the real margin, is
+# found too small on the same tables (exit status 1)
+hold-margins-fails: $(HOLD_WORK)/estimated.tsv $(HOLD_WORK)/extracted.tsv
+	$(HOLD_MARGINS) --scan-margin 1 --band 40 --report $(HOLD_WORK)/hold_margins_small.rpt; test $$? -eq 1
+
+.PHONY: hold-margins hold-margins-fails

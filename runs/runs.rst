@@ -187,3 +187,13 @@ outside 5% stay open.
      - 0 (DRC and LVS passed)
      - 10,429
      - release_3.rst
+   * - hold-2
+     - 8aed42f
+     - clock tree (three trials) and global route (five) on release-3's placement; hold repair by endpoint class (scan links 10 ps, functional ends 15 ps) takes the hold cells at global route from 2,536 (3.5%) to 2,021 (2.8%)
+     - +11.0
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 10,530
+     - hold_2.rst
