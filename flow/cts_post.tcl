@@ -106,19 +106,17 @@ source $::env(WSS_SDC_FILE)
 estimate_parasitics -placement
 source $::env(WSS_FLOW)/cts_balance.tcl
 
-# The two trees are built apart, and clk_cfg's is far shallower. Clock buffers ahead of its root bring its mean
-# arrival up to clk_core's, so that the crossings at the control registers see no skew of the trees.
-set slow [lindex $::env(CORNERS) 0]
-proc delay_clk_cfg {count index} {
+# Buffers at a clock pin, each inserted between the port and the net it drove.
+proc buffer_clock_port {port_name master_name prefix count index} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-  set port [$block findBTerm clk_cfg]
+  set master [[ord::get_db] findMaster $master_name]
+  set port [$block findBTerm $port_name]
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {max([$pin_box xMax], [[$block getCoreArea] xMin])}]
   for {set n 0} {$n < $count} {incr n} {
     set port_net [$port getNet]
-    set buffer [odb::dbInst_create $block $master clk_cfg_delay_$index]
-    set net [odb::dbNet_create $block clk_cfg_delay_net_$index]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
     $net setSigType CLOCK
     foreach iterm [$port_net getITerms] {
       $iterm disconnect
@@ -132,6 +130,19 @@ proc delay_clk_cfg {count index} {
   }
   estimate_parasitics -placement
   return $index
+}
+
+# The root buffer of clk_core sits near the middle of the core, about 100 um from the pin. A buffer at the pin drives
+# that wire, so the port sees one input pin and the chip's driver no longer sets the tree's input slew (the port's
+# BUFx2 gives about 140 ps there, and the estimate before routing about 180 ps).
+set root_master [lindex $::env(CTS_BUF_LIST) end]
+buffer_clock_port clk_core $root_master clk_core_input 1 0
+
+# The two trees are built apart, and clk_cfg's is far shallower. Clock buffers ahead of its root bring its mean
+# arrival up to clk_core's, so that the crossings at the control registers see no skew of the trees.
+set slow [lindex $::env(CORNERS) 0]
+proc delay_clk_cfg {count index} {
+  return [buffer_clock_port clk_cfg [lindex $::env(CTS_BUF_LIST) 0] clk_cfg_delay $count $index]
 }
 set added 0
 set step 0
