@@ -71,9 +71,9 @@
       "+test=registers",
       "+test=reset_core +seed=7 +start_offset=-301 +verilator+rand+reset+2 +verilator+seed+7 +sram_random",
       "+test=reset_cfg +seed=8 +start_offset=-3 +verilator+rand+reset+2 +verilator+seed+8 +sram_random",
-      "+test=reset_both +seed=9 +start_offset=0 +verilator+rand+reset+2 +verilator+seed+9 +sram_random",
+      "+test=reset_both +seed=9 +start_offset=0 +reset_phase=second +verilator+rand+reset+2 +verilator+seed+9 +sram_random",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=2 +start_offset=0 +reset_phase=first +verilator+rand+reset+2 +verilator+seed+2 +sram_random",
       "+test=cases +start_offset=301 +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +sram_random"
     ]
   },

@@ -891,7 +891,10 @@ package wss_case_pkg;
     // starts every word of an SRAM array equal, so a random flop start also needs +sram_random for the macros.
     task automatic random_start();
       longint offset;
+      string phase;
       offset = start_offset();
+      phase = "";
+      void'($value$plusargs("reset_phase=%s", phase));
       if (offset > 0)
         put_drv_rst_cfg_n(1'b1);
       if (offset < 0)
@@ -908,12 +911,12 @@ package wss_case_pkg;
       else if (!$test$plusargs("sram_random"))
         bench_fail("random start: the flops start random but the SRAM words start equal, as +sram_random is missing");
       put_agent_on(1);
-      start_resets(offset);
+      start_resets(offset, phase);
     endtask
 
     // The same from a state built by random port traffic after the block has been in use. The model does not
     // follow that traffic, so every dispatch port stays closed until the core reset has acted. Both resets fall
-    // together in the first clk_core cycle of clk_cfg, because the reset_both run only reaches the second.
+    // together in the first clk_core cycle of clk_cfg.
     task automatic scrambled_start();
       put_agent_on(0);
       set_ready(8'hFF, 0);

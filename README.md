@@ -77,13 +77,15 @@ Closed:
 - Specification, plan, review table and both Murphi models (`make model`).
 - RTL freeze at commit 8aed42f. The outline is fixed in flow/config.mk and is a
   locked goal (die area at most 30,320.5 um2).
-- The bench passes all 12 runs on RTL. Four of them (`test=cases` and the
-  three reset runs, seeds 21, 7, 8 and 9) start from a random state, every flop
-  and every SRAM word drawn from the run's seed, and apply the resets at their
-  minimum length alone, overlapping and together. `test=cases` then repeats
-  them from a state built by random port traffic. The reset sweeps across the
-  register transfers between the clocks fail unless the reset falls in both
-  clk_core cycles of a clk_cfg cycle.
+- The bench passes all 12 runs on RTL. Five of them (`test=cases`, the three
+  reset runs and the second random run, seeds 21, 7, 8, 9 and 2) start from a
+  random state, every flop and every SRAM word drawn from the run's seed, and
+  apply the resets at their minimum length alone, overlapping and together.
+  Together they fall in the second clk_core cycle of clk_cfg in `reset_both`
+  and in the first in the random run, and each run fails on the other phase.
+  `test=cases` then repeats them from a state built by random port traffic. The
+  reset sweeps across the register transfers between the clocks fail unless the
+  reset falls in both clk_core cycles of a clk_cfg cycle.
 - Every check of `signoff run` on release-3's routed database (27 passed),
   with setup and hold in both modes at SS, TT and FF, clock and signal slew,
   DRC, LVS, IR drop, gatesim, equivalence, coverage and mutants.
@@ -119,16 +121,19 @@ Open:
   inputs pass logic before their first flop, and the AXI write address, data
   and strobes are never captured (doc/integration.rst, Port registers). The
   port budgets are timed and met as the ports are.
-- Two mutants survive (28 of 30 caught): pool 6's reservation step needs both
-  banks to refuse a set-up in one cycle, which set-ups never do, and pool 6's
-  SRAM write enable stuck at 1 only writes the slot being vacated.
+- Two mutants survive (28 of 30 caught), and no test from the ports can catch
+  either. Pool 6's reservation step 0 (`rtl/wss_pool.sv`, stuck at 0) needs
+  both counter banks to refuse a set-up in the same cycle. Each bank's
+  `stage_setup` is loaded in every cycle from a request that only the bank
+  named by bit 0 of the set-up's word receives, so the two never refuse
+  together. Pool 6's SRAM write enable stuck at 1 turns each ring read into a
+  write of the word being read, and every ring read removes that word from
+  the deque, so the written slot is never read before the next push writes it.
+  Both rest on this reading of the RTL, not on a proof by a tool.
 - The grant that waits for a refill (a protocol-model case) cannot be reached
   from the ports (tests/cases/deque_grant_waits_for_refill.rst gives the
   reason). The bench drives the nearest state, and the pool's unit test covers
-  the case itself. From the simulator's random start the two resets fall
-  together only in the second clk_core cycle of clk_cfg (run reset_both),
-  because the bench's 12 runs are all taken. The first cycle is reached from the
-  state that random port traffic leaves in `test=cases`.
+  the case itself.
 - The steal and release latencies are exactly at their bound of 6 cycles.
 - CI took 1,302 s on its last landing, above its aim of 20 minutes. On the
   machine of runs release-2 and release-3, `.ci/run` from a fresh clone with an
@@ -149,7 +154,7 @@ the asap7 platform at `$FLOW_HOME`, and rumur for `make model`.
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | The flow, stage by stage, in `build/flow` |
 | `make eco` | The timing ECO on the routed database, as the variant `eco`; it routes only the nets it touched (`make final` runs it) |
 | `make views`, `make views-check` | The hand-off views in `build/views`, and their check against the block's ports |
-| `make scan-sim`, `make rc-fit`, `make rc-compare`, `make stage-margins` | The scan shift simulation, the RC fit and its 500-path comparison, the stage-margin table |
+| `make scan-sim`, `make rc-fit`, `make rc-compare`, `make stage-margins`, `make hold-margins` | The scan shift simulation, the RC fit and its 500-path comparison, the stage-margin table, the hold drop by endpoint class beside its margin |
 | `make signoff` | Everything from a clean checkout to GDS, then the full `signoff run` and each of the project's own checks, counted; only `SIGNOFF PASS` in its log is a sign-off |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
