@@ -17,6 +17,16 @@ A clk_cfg that is not edge-aligned breaks the block.
 
 Both clocks must run during a reset.
 
+From commit 7cd7eed each clock pin drives a single buffer placed at the pin:
+``clk_core`` a ``BUFx16f_ASAP7_75t_L`` (``clk_core_input_0``), which drives
+the wire to the root of the tree near the middle of the core, and ``clk_cfg``
+the first of the ``BUFx4_ASAP7_75t_L`` buffers (``clk_cfg_delay_*``) that
+bring its arrival to clk_core's. The constraints take a ``BUFx2_ASAP7_75t_R`` as the chip's driver
+of every input, clocks included. Release 1.1 (run release-3), from which the
+figures below come, predates the ``clk_core`` pin buffer. There the pin drives
+about 100 um of wire to the root buffer of the tree. Run release-4, with the
+buffer, gave mean arrivals at SS of 353.6 ps (clk_core) and 375.6 ps (clk_cfg).
+
 The block's clock trees give these mean arrivals at the registers, measured by
 sign-off on the routed database of run release-3 (estimates where a macro's
 typical-only view enters).

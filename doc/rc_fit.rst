@@ -271,6 +271,48 @@ The same five ports were outside in release-1 and release-2 (worst 1.0856 on
 route-b's databases, whose paths run through the same reset gate and port
 wires.
 
+Attempts on the paths outside
+-----------------------------
+
+Three changes have been tried on these paths, each at a cause found in the
+diagnosis below. None changes the bar or the path set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Compared on
+     - Paths outside 5%
+     - Worst ratio
+   * - 1
+     - Per-layer values fitted on route-b's extraction, read by every estimate before detailed routing
+     - release-1, release-2, release-3
+     - 5 in each
+     - 1.0856, 1.0856, 1.0732
+   * - 2
+     - The fit made again on release-3's own routed database
+     - release-3
+     - 5
+     - 1.0772
+   * - 3
+     - A ``BUFx16f_ASAP7_75t_L`` at the ``clk_core`` pin, which drives the wire to the root of the tree
+     - release-4 (commit 7cd7eed)
+     - 3
+     - 1.0876
+
+The second fit moves no value by more than 4.7% (M3 capacitance from 0.1602 to
+0.1677 fF/um) and leaves the same five paths outside, a little worse, although
+it is fitted on the very database that it is compared with. The route-b values
+therefore stay in force. The clock buffer takes ``cpl0_ready`` from 1.0664 to
+1.0370 and ``cpl1_ready`` from 1.0732 to 1.0469, because the clock input net,
+the largest error in their launch latency, is now driven by a strong buffer
+instead of the port's modelled ``BUFx2``. The three AXI ready paths stay
+outside (``axi_awready`` 1.0876, ``axi_wready`` 1.0865, ``axi_arready``
+1.0786). Their error is the wire capacitance of nets that run along the west
+die edge and the pin stubs of short nets, which no value per layer can follow,
+and they stay in signoff/pending under ``rc_fit``.
+
 ``compare.py`` exits with status 1 for paths outside the tolerance and 2 for a
 missing or malformed table, so ``make rc-compare-fails`` can require the first.
 That target runs the comparison with ``tests/cases/rc_scaled.tcl``, about twice
@@ -428,12 +470,14 @@ The other terms are small:
   it has 0.209 fF and 106 ohm, which give 1.12 ps of wire delay. The flow's
   estimate gives it 0.663 fF and 133 ohm (+1.02 ps).
 
-``rc-compare`` estimates the parasitics before it reads the constraints. In
-that order the nets of the output ports lose their estimate, and the four
-checked here (the two ready ports, ``cpl0_ready`` and ``cpl1_ready``) carry no
-wire capacitance and no wire delay. That is why its figures (226.52 and 226.99 ps) lie
-below the flow's estimate, which reads the constraints first (228.90 ps for
-``axi_wready``, ratio 1.0676, and 229.94 ps for ``axi_awready``, ratio 1.0705).
+On route-b, ``rc-compare`` still estimated the parasitics before it read the
+constraints. In that order the nets of the output ports lose their estimate,
+and the four checked here (the two ready ports, ``cpl0_ready`` and
+``cpl1_ready``) carried no wire capacitance and no wire delay. That is why its
+figures then (226.52 and 226.99 ps) lie below the flow's estimate, which reads
+the constraints first (228.90 ps for ``axi_wready``, ratio 1.0676, and
+229.94 ps for ``axi_awready``, ratio 1.0705). It reads them first since
+commit 5eecb18.
 
 No value per layer can remove the miss without hiding it. As described under
 Fit, the fitted capacitance is unbiased by net length and 0.8% low away
@@ -447,9 +491,10 @@ clock's latency. The estimated latency at that register is 458.20 ps against
 which the two paths are high. Of the 43.0 ps, 25.6 ps arise at the clock input
 net ``clk_core`` (96 um on M6) and the first buffer after it. That net is
 estimated at 18.69 fF of wire against 12.42 fF extracted, which slows the
-input transition from 136.6 to 184.4 ps. Without the latency the data parts differ by 4.5% and 1.1%. The
-signal-fitted values predict the 1,828 clock nets' capacitance 6.7% high in
-sum.
+input transition from 136.6 to 184.4 ps. Without the latency the data parts
+differ by 4.5% and 1.1%. The signal-fitted values predict the 1,828 clock nets'
+capacitance 6.7% high in sum. Attempt 3 above puts a buffer at the pin for
+that reason.
 
 Diagnosis target
 ----------------

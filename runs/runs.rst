@@ -12,7 +12,9 @@ Release 1.0 of ``abacus_wss`` is run release-1 (SIGNOFF PASS, sign-off checks
 from commit a9fbb72), rebuilt unchanged by run release-2 from its commit alone.
 Release 1.1 is run release-3 (SIGNOFF PASS, commit e689374), a single
 ``make signoff`` from a clean checkout. In both the RC comparison's 5 paths
-outside 5% stay open.
+outside 5% stay open. Run release-4 took the flow with hold repair by endpoint
+class and a clock buffer at the ``clk_core`` pin through the same single
+``make signoff`` and ended SIGNOFF FAIL on clock slew at TT on one gated leaf.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +199,13 @@ outside 5% stay open.
      - not run
      - 10,530
      - hold_2.rst
+   * - release-4
+     - 8aed42f
+     - make signoff from a fresh clone of 7cd7eed, once, start to end (3 h 33 min on 12 threads, detailed route 83 min, 0 violations); ECO with 12 new cells for 10 slew violations, one DRT-1231 retry; SIGNOFF FAIL, 26 passed, clock slew at TT 64.8 ps against 60 on one gated leaf; hold cells 2,021 (2.8%) at global route
+     - +8.4
+     - 0
+     - +7.4 func and shift
+     - 0
+     - 0 (DRC and LVS passed)
+     - 10,380
+     - release_4.rst

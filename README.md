@@ -24,8 +24,13 @@ The RTL is frozen at commit 8aed42f. Release 1.1 is run release-3
 into an empty build folder, start to end, which ended
 **SIGNOFF PASS abacus_wss: 27 passed** (not applicable: lock, frozen, antenna,
 rebuilt, levels, faults, record). Of the 13 steps of `make signoff`, 12 passed
-and the project's own RC comparison failed on 5 of 500 paths
-(signoff/pending). The figures below are that run's.
+and the project's own RC comparison failed on 5 of 500 paths. The figures below
+are that run's unless the run column names another.
+Run release-4 (runs/release_4.rst) then took the current flow (commit 7cd7eed,
+hold repair by endpoint class and a clock buffer at the `clk_core` pin) from a
+fresh clone through the same `make signoff`. It ended **SIGNOFF FAIL** on one
+check, clock slew at TT (64.8 ps against 60 on 5 sinks of one gated leaf), so
+release 1.1 stays the signed-off release.
 Release 1.0 (run release-1) was rebuilt unchanged from its commit alone by run
 release-2 (runs/release_2.rst).
 Figures that pass through the SRAMs, and power and IR drop, are estimates,
@@ -37,10 +42,10 @@ because the macros have a typical timing view only.
 | Hold at FF | met, 8 ps uncertainty | +6.6 ps at sign-off (+14.9 ps at global route) | release-3 |
 | clk_cfg | 425 MHz, edge-aligned, synchronous | timed with clk_core in one SDC; mean arrivals at the port registers 386.6 and 421.8 ps at SS | release-3 |
 | Scan shift | 100 MHz | setup +4.61 ns and hold +6.6 ps in shift mode at sign-off; `make scan-sim` passes all 16 chains | release-3 |
-| Clock slew at TT | 60 ps (sign-off's ASAP7 bar) | 52.4 ps; clocks check passed, 16 of 16 items | release-3 |
+| Clock slew at TT | 60 ps (sign-off's ASAP7 bar) | 52.4 ps, clocks check passed (release-3); 64.8 ps on 5 sinks of one gated leaf, clocks check failed (release-4) | release-3, release-4 |
 | Signal slew | Liberty limits (0.32 ns) | 307.4 ps worst; electrical check passed, 13 of 13 items | release-3 |
 | Clock insertion delay at SS | gated and free registers together | registers 414.4 to 462.6 ps (spread 48.2 ps) after the tree; gate branch means -9.2 to +13.6 ps from the free mean | release-3 |
-| Hold buffers | about 3% of cells at most | 2,536 cells, 3.5% of 73,025 at global route (4,328, 5.8%, in release-2) | release-3 |
+| Hold buffers | about 3% of cells at most | 2,021 cells, 2.8% of 72,508 at global route (2,536, 3.5%, in release-3) | release-4 |
 | Cell count | about 50,000, head-cache depth 8 to 16 | 56,674 logic cells at depth 8, buffers and ties aside; 73,025 at global route | trial-depth, release-3 |
 | Outline | 1.4:1, long edges north and south, fixed at RTL freeze | die 206.03 x 147.17 um (30,320.5 um2), core 200.39 x 142.83 um, fixed | flow-d8 |
 | Starting utilization | 52% | 52.1% at the floorplan; 58.6% at global route | flow-d8, release-3 |
@@ -56,22 +61,31 @@ because the macros have a typical timing view only.
 | Release latency | at most 6 cycles | 6 | bench test=workload |
 | Coverage | 90% of lines and branches | passed | release-3 |
 | Mutants | 26 of 30, 14 of 20 in control logic | passed (28 of 30, 20 of 20) | release-3 |
-| RC fit | global-route estimate of the 500 worst paths within 5% of extraction | 495 of 500; the 5 outside are the ready ports behind the reset gate, +6.0 to +7.3% (doc/rc_fit.rst) | release-3 |
+| RC fit | global-route estimate of the 500 worst paths within 5% of extraction | 495 of 500 in release-3 (the 5 ready ports behind the reset gate, +6.0 to +7.3%); 497 of 500 in release-4 (the 3 AXI ready ports, +7.9 to +8.8%) (doc/rc_fit.rst) | release-3, release-4 |
 | Stage margins | set from the measured drop to the next stage | applied: 60 ps at placement with 60 more on clock-gate enables, 60 at the clock tree, 10 at global route; drops from the end of one stage to the start of the next stage's repair: placement to clock tree 74.9 ps, clock tree to global route 51.6 ps, global route to the routed and extracted database -2.1 ps | release-3 |
 | Scan chains | 16, none mixing domains, longest within 10% of its domain's mean | 15 of 784 or 785 on clk_core, 1 of 104 on clk_cfg, linked again leaf by leaf after the tree | release-3 |
 
 ## Status
 
 Release 1.1 is run release-3 at commit e689374: **SIGNOFF PASS** for
-`abacus_wss` from one `make signoff` on a clean checkout. Of the 13 steps of
+`abacus_wss` from one `make signoff` on a clean checkout. Of its 13 steps of
 `make signoff`, 12 passed (the sign-off run, the Icarus check, the floorplan and
 scan targets, the scan shift simulation, the views and their check, the RC fit
 and the stage margins, each failing check also seen to fail on a bad input) and
-the RC comparison failed on 5 of 500 paths, which stay in signoff/pending.
-The block is therefore signed off by the `signoff` command, and one flow result
-of the specification (the RC fit) is still missed. Commit e64583f, after the
-release, changes only the bench (both resets together in the first clk_core
-cycle of clk_cfg); bench, coverage and mutants pass on it.
+the RC comparison failed on 5 of 500 paths.
+
+The flow at commit 7cd7eed brings the hold cells under 3% (2.8% at global
+route) and two of the five RC-comparison paths inside 5%, but its full run,
+release-4, failed sign-off on clock slew at TT on one gated leaf, and that miss
+stands in signoff/pending with the three AXI ready paths of the RC fit. Of
+release-4's 15 steps of `make signoff` (now with `hold-margins` and
+`hold-margins-fails`), 13 passed and the sign-off run and the RC comparison
+failed. The
+next full run needs a clock-tree fix for that leaf first (see Open). Commit
+7ab033d, after release-4, changes only the bench (the second random run starts
+from a random state with both resets together in the first clk_core cycle of
+clk_cfg); `signoff run --only lock,design,bench,coverage,mutants` passes on it
+(bench 16 of 16, coverage 3 of 3, mutants 28 of 30).
 
 Closed:
 - Specification, plan, review table and both Murphi models (`make model`).
@@ -95,26 +109,34 @@ Closed:
   Icarus run, the floorplan and scan targets, the scan shift simulation, the RC
   comparison, the feed points, and the views check (`make views-check`,
   `make views-check-fails`).
-- CI runs the flow and the function checks side by side.
+- CI runs the flow and the function checks side by side, and passed in 707 s
+  on the last landing, under its aim of 20 minutes.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 Open:
-- RC fit: 5 of the 500 worst paths lie 6.0 to 7.3% from extraction, all
-  ready outputs behind the reset gate (row `rc_fit` in signoff/pending). The
-  estimate overstates the wire capacitance of nets along the die edge and of
-  the clk_core input net, and no per-layer value removes that without making
-  other nets optimistic (doc/rc_fit.rst).
-- Hold cells are 3.5% of the cells at global route, above the 3% at which the
-  block counts as unfinished. Hold repair had used RVT `BUFx2`, about two a
-  failing end, because only the LVT delay cells were free (runs/hold_1.rst).
-  With the delay cells of every flavour free the share fell from 5.8% to 3.5%.
-  The rest is about one cell for each of 2,150 short flop-to-flop ends under
-  the 8 ps uncertainty and 15 ps margin at FF. Linking the scan chains by clock
-  arrival and a 10 ps margin were tried and not kept.
+- Clock slew at TT in release-4: 64.8 ps against 60 on 5 sinks of the gated
+  leaf `clknet_2_0__leaf_u_dep.u_release.g_half[1].g_pool[3].gated_clk` (row
+  in signoff/pending). The same pin had release-3's worst clock slew, 52.4 ps,
+  with the same tree and placement. The leaf's `BUFx16f` driver sits 8 to 23 um
+  east of its 16 sinks, so the slew at the far sinks follows the detailed
+  route of that one net. The fix belongs in the clock tree (leaf drivers at
+  their sinks, or a smaller leaf diameter for gated trees) and has not been run.
+- RC fit: 3 of the 500 worst paths lie outside 5% of extraction in release-4,
+  the AXI ready outputs behind the reset gate (row `rc_fit` in
+  signoff/pending). Three attempts are recorded in doc/rc_fit.rst: the
+  per-layer fit (5 outside in release-1 to release-3), the fit made again on
+  release-3's own database (5 outside), and a clock buffer at the `clk_core`
+  pin, which brought `cpl0_ready` and `cpl1_ready` inside (3 outside). The
+  estimate overstates the wire capacitance of nets along the west die edge
+  and the pin stubs of short nets, and no per-layer value can follow that.
+- Hold cells are 2.8% of the cells at global route in release-4, under the 3%
+  at which the block counts as unfinished, after hold repair by endpoint class
+  (runs/hold_2.rst). Release 1.1 itself has 3.5%.
 - The ECO route can stop on DRT-1231 in any pass, on pins of nets it did not
-  touch; release-1 lost 70 minutes that way before the ECO stage was changed to
-  pass a database without violations through. An ECO with real edits is still
-  exposed to it.
+  touch. In release-4 the ECO had real edits (ten slew violations on two nets of
+  fanout 32, whose extracted slew is 40% above the estimate), stopped once on
+  DRT-1231 in its third pass and passed on the second attempt with 0
+  violations, 35 minutes later.
 - Not every port is registered directly, against the plan: the six ready
   outputs are a flop ANDed with the synchronized reset (combinational from the
   reset pins with `test_mode` at 1), `sub_valid`, `disp_ready` and the AXI
@@ -135,9 +157,6 @@ Open:
   reason). The bench drives the nearest state, and the pool's unit test covers
   the case itself.
 - The steal and release latencies are exactly at their bound of 6 cycles.
-- CI took 1,302 s on its last landing, above its aim of 20 minutes. On the
-  machine of runs release-2 and release-3, `.ci/run` from a fresh clone with an
-  empty HOME took 715 s and passed all 12 steps.
 - The SRAM timing views are typical only, and sign-off derates them by 10%.
 
 ## Use
