@@ -174,8 +174,61 @@ at (153.2, 68.6), sits 8 to 23 um east of its sinks, which spread over 15 x
 on about 30 um of wire, and a router's detour on it is enough to cross 60 ps.
 The tree builder's leaves allow a diameter of 20 um between sinks but do not
 tie the driver to them. Why the router took a longer way in this run than in
-release-3 was not traced. The fix belongs in the clock tree, by placing each leaf driver at the
-centre of its sinks after the tree is built, and it has not been run.
+release-3 was not traced.
+
+Over all 1,362 register leaves of the tree, timed at TT with each run's
+extraction, the worst sink slew of a leaf follows the distance from its driver
+to its farthest sink (correlation 0.82 in release-4). 46 leaves reach a sink
+more than 30 um away, and the five worst slews all lie on the gated trees of
+the release queue (``u_dep.u_release``), whose names (``clknet_2_0`` to
+``clknet_2_3``) show trees of two levels and four leaves:
+
+.. list-table:: Worst leaves at TT
+   :header-rows: 1
+
+   * - Leaf net
+     - Sinks
+     - Sink spread, x + y (um)
+     - Farthest sink (um)
+     - Slew release-3 (ps)
+     - Slew release-4 (ps)
+   * - ``clknet_2_0__leaf_..g_half[1].g_pool[3].gated_clk``
+     - 16
+     - 36.7
+     - 36.8
+     - 52.4
+     - 64.8
+   * - ``clknet_2_1__leaf_..g_half[0].g_pool[3].gated_clk``
+     - 15
+     - 25.9
+     - 43.2
+     - 42.9
+     - 47.4
+   * - ``clknet_2_3__leaf_..g_half[1].g_pool[3].gated_clk``
+     - 16
+     - 52.4
+     - 30.2
+     - 47.2
+     - 44.2
+   * - ``clknet_2_1__leaf_..g_half[0].g_pool[0].gated_clk``
+     - 11
+     - 21.9
+     - 44.5
+     - 42.2
+     - 43.2
+   * - ``clknet_2_0__leaf_..g_half[0].g_pool[1].gated_clk``
+     - 9
+     - 53.0
+     - 49.0
+     - 41.6
+     - 42.7
+
+These leaves ignore the 20 um diameter asked of the tree builder's sink
+clusters, so the clustering does not reach the small gated trees of the release
+queue. The fix belongs in the clock-tree stage, by splitting or re-centring
+every leaf whose sinks spread over more than 20 um once the tree is built, or
+by tree-builder settings that cluster those nets, and not in an ECO. It has not
+been run.
 
 The project's own steps
 -----------------------

@@ -117,10 +117,12 @@ Open:
 - Clock slew at TT in release-4: 64.8 ps against 60 on 5 sinks of the gated
   leaf `clknet_2_0__leaf_u_dep.u_release.g_half[1].g_pool[3].gated_clk` (row
   in signoff/pending). The same pin had release-3's worst clock slew, 52.4 ps,
-  with the same tree and placement. The leaf's `BUFx16f` driver sits 8 to 23 um
-  east of its 16 sinks, so the slew at the far sinks follows the detailed
-  route of that one net. The fix belongs in the clock tree (leaf drivers at
-  their sinks, or a smaller leaf diameter for gated trees) and has not been run.
+  with the same tree and placement. Over all 1,362 leaves the slew follows the
+  distance from the leaf driver to its farthest sink (correlation 0.82), and
+  the worst leaves are those of the release queue's small gated trees, whose
+  sinks spread over 22 to 53 um against the 20 um cluster diameter of the tree
+  builder. The fix belongs in the clock-tree stage (split or re-centre every
+  leaf wider than 20 um once the tree is built) and has not been run.
 - RC fit: 3 of the 500 worst paths lie outside 5% of extraction in release-4,
   the AXI ready outputs behind the reset gate (row `rc_fit` in
   signoff/pending). Three attempts are recorded in doc/rc_fit.rst: the
