@@ -227,8 +227,18 @@ These leaves ignore the 20 um diameter asked of the tree builder's sink
 clusters, so the clustering does not reach the small gated trees of the release
 queue. The fix belongs in the clock-tree stage, by splitting or re-centring
 every leaf whose sinks spread over more than 20 um once the tree is built, or
-by tree-builder settings that cluster those nets, and not in an ECO. It has not
-been run.
+by tree-builder settings that cluster those nets, and not in an ECO.
+
+One such fix was tried at the clock tree only, on release-4's placement
+(10 threads): every leaf of registers alone wider than 20 um split in two along
+its longer side, recursively, with a copy of its driver, each driver at the
+centre of its sinks. It made 81 splits. The failing leaf went to 8 sinks with
+its driver among them, but the leaves wider than 20 um fell only from 266 to
+199 and those with a sink more than 30 um from the driver stayed at 47, because
+150 of the wide leaves also drive buffers of the tree and were left out. The
+hold cells at the clock tree rose from 1,890 to 2,019 and the registers' spread
+from 46.5 to 49.5 ps. The change was not kept and the run was stopped before
+global route. A fix must also reach the leaves that share a net with buffers.
 
 The project's own steps
 -----------------------

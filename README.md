@@ -121,8 +121,10 @@ Open:
   distance from the leaf driver to its farthest sink (correlation 0.82), and
   the worst leaves are those of the release queue's small gated trees, whose
   sinks spread over 22 to 53 um against the 20 um cluster diameter of the tree
-  builder. The fix belongs in the clock-tree stage (split or re-centre every
-  leaf wider than 20 um once the tree is built) and has not been run.
+  builder. The fix belongs in the clock-tree stage. A split of the leaves of
+  registers alone wider than 20 um was tried at the clock tree and not kept,
+  since 150 of the wide leaves also drive tree buffers and stayed as they were
+  (runs/release_4.rst).
 - RC fit: 3 of the 500 worst paths lie outside 5% of extraction in release-4,
   the AXI ready outputs behind the reset gate (row `rc_fit` in
   signoff/pending). Three attempts are recorded in doc/rc_fit.rst: the
