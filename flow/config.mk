@@ -94,6 +94,9 @@ export SKIP_REPORT_METRICS = 1
 # from 428 to 380 ps and their spread from 80 to 74 ps on route-b's placement.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
                   -macro_clustering_size 4 -macro_clustering_max_diameter 30 -balance_levels -buf_list "$(CTS_BUF_LIST)"
+# a leaf buffer moves to the middle of its loads where that shortens its reach to the farthest load by more than this
+# figure (um), by flow/cts_leaves.tcl
+export WSS_CTS_LEAF_MIN_GAIN = 2
 # gated branches are brought to the free tree's mean arrival within this figure (ps), by flow/cts_balance.tcl
 export WSS_GATE_BALANCE_TOLERANCE = 10
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -48,6 +48,8 @@ proc driver_iterm {net} {
   return ""
 }
 
+source $::env(WSS_FLOW)/cts_leaves.tcl
+
 # Each SRAM clock pin joins the register tree at the nearest leaf, on a buffer of its own beside that leaf's
 # driver. The two clock pins of a bank load 50 fF, so on the register leaf itself they raised its slew to 65.1 ps
 # at TT against the 60 ps limit (closure-1).
@@ -180,6 +182,7 @@ repair_hold
 limit_slvt $::env(WSS_SLVT_MAX_PERCENT)
 
 detailed_placement
+release_leaf_drivers
 check_placement -verbose
 report_clock_skew
 stage_summary cts placement

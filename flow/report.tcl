@@ -53,6 +53,7 @@ proc stage_summary {stage parasitics} {
   puts $report [densest_bins 10]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     puts $report [clock_spread clk_core $slow]
+    puts $report [clock_leaf_reach $slow]
   }
   close $report
   puts [exec cat $report_file]
@@ -222,4 +223,58 @@ proc clock_spread {clock corner} {
       [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
   }
   return [join $lines "\n"]
+}
+
+# The clock leaves: nets of a clock with a register clock pin among their loads. Gives their count, the largest
+# Manhattan distance from a leaf's driver to its farthest load, the leaves reaching past 20 um, and the largest slew
+# at a register clock pin over the loaded corners (the slow one sets it) on the current parasitics.
+proc clock_leaf_reach {corner} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu 20]
+  set leaves 0
+  set over 0
+  set reach_worst 0
+  set slew_worst 0.0
+  set slew_pin ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $registers]} continue
+    incr leaves
+    lassign [$driver getAvgXY] found dx dy
+    set reach 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+    }
+    set reach_worst [expr {max($reach_worst, $reach)}]
+    if {$reach > $limit} {
+      incr over
+    }
+    foreach iterm $registers {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $slew_worst} {
+        set slew_worst $slew
+        set slew_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [format "clock leaves %d; farthest load %.1f um from its driver, %d leaves reach past 20 um; register clock slew at %s up to %.1f ps (%s)" \
+    $leaves [ord::dbu_to_microns $reach_worst] $over $corner $slew_worst $slew_pin]
 }

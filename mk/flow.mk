@@ -14,7 +14,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) constraints/func.sdc flow/synth_report.tcl $(FLOW_WORK)/setup/technology.mk
 FLOW_FLOORPLAN_INPUTS = $(wildcard flow/setup.tcl flow/layer_rc_fit.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/power_sources.tcl flow/scan_replace.tcl)
 FLOW_PLACE_INPUTS = $(wildcard flow/scan_stitch.tcl flow/scan_lib.tcl flow/resize.tcl flow/place_report.tcl flow/report.tcl flow/vt.tcl)
-FLOW_CTS_INPUTS = $(wildcard flow/cts_pre.tcl flow/cts_post.tcl flow/hold.tcl flow/cts_balance.tcl flow/scan_restitch.tcl flow/scan_lib.tcl flow/report.tcl flow/vt.tcl) constraints/func.sdc
+FLOW_CTS_INPUTS = $(wildcard flow/cts_pre.tcl flow/cts_post.tcl flow/cts_leaves.tcl flow/hold.tcl flow/cts_balance.tcl flow/scan_restitch.tcl flow/scan_lib.tcl flow/report.tcl flow/vt.tcl) constraints/func.sdc
 FLOW_ROUTE_INPUTS = $(wildcard flow/route_*.tcl flow/hold.tcl flow/report.tcl flow/vt.tcl)
 FLOW_FINAL_INPUTS = $(wildcard flow/final_*.tcl)
 
