@@ -347,6 +347,32 @@ gives the table of the last run beside the margins used.
 Sign-off itself carries only the 35 ps setup and 8 ps hold uncertainty and the
 5% OCV.
 
+Clock tree
+----------
+
+Each clock is built by the tree builder with balanced levels. Register sinks
+are clustered at most 20 to a leaf within 20 um, so that a leaf loads about
+30 fF: 50 um clusters gave 60 fF leaves and 68.6 ps of clock slew at TT
+against the 60 ps limit (run signoff-1). The 169 clock gates hang on a tree of
+their own (clusters of 4 within 30 um), and each gate's branch is then
+brought to the free registers' mean arrival at SS within 10 ps by clock
+buffers ahead of the gate or a stronger gate. The SRAM clock pins are taken
+off the tree before it is built and each joins the nearest register leaf on a
+buffer of its own.
+
+The tree builder clusters sinks only on clock nets of more than 200 sinks.
+The gated nets (16 to 128 sinks) get an H-tree down to about 15 sinks a
+leaf, and their leaf buffers stay at the branch points while the sinks are
+shared between branches by capacity, so a leaf buffer could sit 8 to 23 um to
+one side of its sinks. The extracted clock slew follows the distance from
+the leaf driver to its farthest load (correlation 0.82 over release-4's 1,362
+leaves), and one such leaf read 64.8 ps at TT (run release-4). After the tree
+is built, each leaf buffer is therefore moved to the point of least largest
+Manhattan distance to its loads, on a free row and site, and held there
+through the stage's detailed placement (flow/cts_leaves.tcl). On release-4's
+placement this took the leaves that reach past 20 um from 117 to 21 and the
+farthest reach from 54.7 to 32.2 um (run clock-leaf-1).
+
 Hold repair
 -----------
 

@@ -209,3 +209,13 @@ class and a clock buffer at the ``clk_core`` pin through the same single
      - 0 (DRC and LVS passed)
      - 10,380
      - release_4.rst
+   * - clock-leaf-1
+     - 8aed42f
+     - clock tree and global route (two trials) on release-4's placement; leaf buffers moved to the middle of their loads and held through legalization take the leaves reaching past 20 um from 117 to 21 and the estimated clock slew at TT on gated leaves from 42.7 to 23.8 ps
+     - +12.3
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - 10,542
+     - clock_leaf_1.rst
