@@ -130,6 +130,25 @@ if {[file exists $access_file]} {
   }
   close $input
 }
+# The nets named by violations that an earlier attempt left (listed by mk/flow_eco.mk) are routed again too, so
+# that a held net shorted by a new one can give way.
+set violation_file $results/6_eco_violation_nets.txt
+if {[file exists $violation_file]} {
+  set input [open $violation_file]
+  foreach name [split [string trim [read $input]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $violation_file names $name, which is not a net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr held -1
+      incr rerouted
+      utl::info FLW 967 "eco: $name routed again for a violation of the earlier attempt"
+    }
+  }
+  close $input
+}
 utl::info FLW 985 "eco: $held nets held as fixed wiring, $rerouted named for rerouting"
 
 # guides for the unrouted nets only; the router skips nets that have wires

@@ -6,7 +6,8 @@ ECO_LOGS = $(subst /results/,/logs/,$(ECO_RESULTS))
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_ROUTE_PASSES ?= 20
-# routes of the ECO nets; each one stopped by DRT-1231 adds the pin's net to the next
+# routes of the ECO nets; each one stopped by DRT-1231 adds the pin's net to the next, and each one that leaves
+# violations adds the nets they name (release-5: two M2 shorts between new nets and held ones)
 ECO_ACCESS_ATTEMPTS ?= 8
 # scan-enable nets with an SE pin this close (um) to a touched pin are routed again with the touched nets
 ECO_SCAN_ENABLE_RADIUS ?= 10
@@ -29,10 +30,22 @@ $(ECO_REPORT): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RE
 	if [ -s $(ECO_RESULTS)/6_eco_nets.txt ]; then \
 	  attempt=1; \
 	  until $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=6_eco_route; do \
+	    if [ $$attempt -ge $(ECO_ACCESS_ATTEMPTS) ]; then exit 1; fi; \
 	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/6_eco_route.log | head -1); \
-	    if [ -z "$$pin" ] || [ $$attempt -ge $(ECO_ACCESS_ATTEMPTS) ]; then exit 1; fi; \
-	    echo "eco: route attempt $$attempt stopped on $$pin without an access point, its net is routed again"; \
-	    echo "$$pin" >> $(ECO_RESULTS)/6_eco_access_pins.txt; \
+	    if [ -n "$$pin" ]; then \
+	      echo "eco: route attempt $$attempt stopped on $$pin without an access point, its net is routed again"; \
+	      echo "$$pin" >> $(ECO_RESULTS)/6_eco_access_pins.txt; \
+	    else \
+	      nets=$$(sed -n 's/.*violations remain after the detailed route.*(nets \(.*\))$$/\1/p' $(ECO_LOGS)/6_eco_route.log | head -1); \
+	      added=0; \
+	      for net in $$nets; do \
+	        if ! grep -qxF -- "$$net" $(ECO_RESULTS)/6_eco_violation_nets.txt 2>/dev/null; then \
+	          printf '%s\n' "$$net" >> $(ECO_RESULTS)/6_eco_violation_nets.txt; added=$$((added + 1)); \
+	        fi; \
+	      done; \
+	      if [ $$added -eq 0 ]; then exit 1; fi; \
+	      echo "eco: route attempt $$attempt left violations, their $$added nets are routed again"; \
+	    fi; \
 	    cp $(ECO_LOGS)/6_eco_route.log $(ECO_LOGS)/6_eco_route_$$attempt.log; \
 	    attempt=$$((attempt + 1)); \
 	  done && \
