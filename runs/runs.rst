@@ -219,3 +219,13 @@ class and a clock buffer at the ``clk_core`` pin through the same single
      - not run
      - 10,542
      - clock_leaf_1.rst
+   * - release-5
+     - 8aed42f
+     - make signoff from a fresh clone of 50d8a26 (detailed route 88 min, 0 violations); stopped in the ECO route with two M2 shorts between new and held nets, so no sign-off ran; on the database before the ECO, signoff run --only clocks,timing passes clocks 16 of 16 (clock slew at TT 37.0 ps) and slack 36 of 36
+     - +5.1
+     - 0
+     - +2.6 func
+     - 0
+     - 2 shorts after the ECO route
+     - not measured
+     - release_5.rst

@@ -31,6 +31,11 @@ hold repair by endpoint class and a clock buffer at the `clk_core` pin) from a
 fresh clone through the same `make signoff`. It ended **SIGNOFF FAIL** on one
 check, clock slew at TT (64.8 ps against 60 on 5 sinks of one gated leaf), so
 release 1.1 stays the signed-off release.
+Run release-5 (runs/release_5.rst) took the flow with the clock tree's leaf
+buffers held at the middle of their loads (commit 50d8a26) from a fresh clone
+through the same `make signoff`. It stopped in the ECO stage's route with two
+M2 shorts between new and held nets, so it ran no sign-off and gives no
+verdict; the figures it did make are in its record.
 Release 1.0 (run release-1) was rebuilt unchanged from its commit alone by run
 release-2 (runs/release_2.rst).
 Figures that pass through the SRAMs, and power and IR drop, are estimates,
@@ -42,7 +47,7 @@ because the macros have a typical timing view only.
 | Hold at FF | met, 8 ps uncertainty | +6.6 ps at sign-off (+14.9 ps at global route) | release-3 |
 | clk_cfg | 425 MHz, edge-aligned, synchronous | timed with clk_core in one SDC; mean arrivals at the port registers 386.6 and 421.8 ps at SS | release-3 |
 | Scan shift | 100 MHz | setup +4.61 ns and hold +6.6 ps in shift mode at sign-off; `make scan-sim` passes all 16 chains | release-3 |
-| Clock slew at TT | 60 ps (sign-off's ASAP7 bar) | 52.4 ps, clocks check passed (release-3); 64.8 ps on 5 sinks of one gated leaf, clocks check failed (release-4) | release-3, release-4 |
+| Clock slew at TT | 60 ps (sign-off's ASAP7 bar) | 52.4 ps, clocks check passed (release-3); 64.8 ps on 5 sinks of one gated leaf, clocks check failed (release-4); 37.0 ps, clocks 16 of 16 before the ECO, no sign-off (release-5, commit 50d8a26) | release-3, release-4, release-5 |
 | Signal slew | Liberty limits (0.32 ns) | 307.4 ps worst; electrical check passed, 13 of 13 items | release-3 |
 | Clock insertion delay at SS | gated and free registers together | registers 414.4 to 462.6 ps (spread 48.2 ps) after the tree; gate branch means -9.2 to +13.6 ps from the free mean | release-3 |
 | Hold buffers | about 3% of cells at most | 2,021 cells, 2.8% of 72,508 at global route (2,536, 3.5%, in release-3) | release-4 |
@@ -81,7 +86,9 @@ stands in signoff/pending with the three AXI ready paths of the RC fit. Of
 release-4's 15 steps of `make signoff` (now with `hold-margins` and
 `hold-margins-fails`), 13 passed and the sign-off run and the RC comparison
 failed. The
-next full run needs a clock-tree fix for that leaf first (see Open). Commit
+leaf fix (commit 50d8a26) then went into run release-5, which built the
+tree with its widest leaves halved and stopped in the ECO route before
+sign-off (see Open). Commit
 7ab033d, after release-4, changes only the bench (the second random run starts
 from a random state with both resets together in the first clk_core cycle of
 clk_cfg); `signoff run --only lock,design,bench,coverage,mutants` passes on it
@@ -114,6 +121,11 @@ Closed:
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 Open:
+- Release-5 has no sign-off verdict: its ECO route left two M2 shorts, each
+  between a net the ECO made and a held net that the route could not move.
+  The ECO route now tries again with the nets that violations name routed
+  again; that has not yet run on release-5's database, so the next session
+  resumes `make signoff` there.
 - Clock slew at TT in release-4: 64.8 ps against 60 on 5 sinks of the gated
   leaf `clknet_2_0__leaf_u_dep.u_release.g_half[1].g_pool[3].gated_clk` (row
   in signoff/pending). The same pin had release-3's worst clock slew, 52.4 ps,
@@ -121,10 +133,17 @@ Open:
   distance from the leaf driver to its farthest sink (correlation 0.82), and
   the worst leaves are those of the release queue's small gated trees, whose
   sinks spread over 22 to 53 um against the 20 um cluster diameter of the tree
-  builder. The fix belongs in the clock-tree stage. A split of the leaves of
-  registers alone wider than 20 um was tried at the clock tree and not kept,
-  since 150 of the wide leaves also drive tree buffers and stayed as they were
-  (runs/release_4.rst).
+  builder, which clusters only nets of more than 200 sinks. A split of the
+  leaves of registers alone wider than 20 um was tried at the clock tree and
+  not kept (runs/release_4.rst). Since commit 50d8a26 each leaf buffer is
+  moved to the middle of its loads and held there through the stage's
+  legalization: on the same placement the leaves reaching past 20 um fell from
+  117 to 21 and the estimated clock slew at TT on gated leaves from 42.7 to
+  23.8 ps (runs/clock_leaf_1.rst). On release-5's routed database before
+  the ECO, `signoff run --only clocks,timing` (no sign-off) passes the clock
+  checks 16 of 16 with 37.0 ps at worst (34.5 ps at a register), but the run
+  stopped before sign-off (see above), so the row stays open until a sign-off
+  run passes it.
 - RC fit: 3 of the 500 worst paths lie outside 5% of extraction in release-4,
   the AXI ready outputs behind the reset gate (row `rc_fit` in
   signoff/pending). Three attempts are recorded in doc/rc_fit.rst: the
