@@ -54,12 +54,20 @@ if {[env_var_exists_and_non_empty WSS_ECO_REROUTE_NETS]} {
     }
   }
 }
-# Scan-enable nets with an SE pin near a routed-again net are routed again too. Both DRT-1231 stops of the trial on
-# closure-1 were SE pins of untouched scan flops 4 and 11 um from a touched pin, and these nets carry a static
-# signal, so their new wiring costs no timing.
+# Scan-enable nets with an SE pin near a routed-again net can be routed again too (radius 0 turns this off). Both
+# DRT-1231 stops of the trial on closure-1 were SE pins of untouched scan flops 4 and 11 um from a touched pin, and
+# these nets carry a static signal, so their new wiring costs no timing. At 10 um the rule took 241 scan-enable nets
+# into release-6's ECO route beside its 26 touched nets: 85 minutes of routing, and one of those nets came back
+# with a corner spacing that the router did not count. Pins that lose their access point are now caught by the
+# retry in mk/flow_eco.mk one by one, so the rule is off by default.
 set radius [ord::microns_to_dbu $::env(WSS_ECO_SCAN_ENABLE_RADIUS)]
+set scan_enable 0
 set bins [dict create]
-foreach net [$block getNets] {
+set candidates {}
+if {$radius > 0} {
+  set candidates [$block getNets]
+}
+foreach net $candidates {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   foreach iterm [$net getITerms] {
@@ -69,8 +77,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set scan_enable 0
-foreach net [$block getNets] {
+foreach net $candidates {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
   set near 0
   foreach iterm [$net getITerms] {

@@ -8,9 +8,10 @@ ECO_HOLD_MARGIN ?= 5
 ECO_ROUTE_PASSES ?= 20
 # routes of the ECO nets; each one stopped by DRT-1231 adds the pin's net to the next, and each one that leaves
 # violations adds the nets they name (release-5: two M2 shorts between new nets and held ones)
-ECO_ACCESS_ATTEMPTS ?= 8
-# scan-enable nets with an SE pin this close (um) to a touched pin are routed again with the touched nets
-ECO_SCAN_ENABLE_RADIUS ?= 10
+ECO_ACCESS_ATTEMPTS ?= 12
+# scan-enable nets with an SE pin this close (um) to a touched pin are routed again with the touched nets; 0 turns
+# this off (release-6: 241 such nets at 10 um, 85 min of routing, one corner spacing that the router did not count)
+ECO_SCAN_ENABLE_RADIUS ?= 0
 ECO_REROUTE_NETS ?=
 ECO_EDITS ?=
 ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco WSS_ECO_BASE=$(abspath $(FLOW_RESULTS)) \
