@@ -1,0 +1,146 @@
+Release-7
+=========
+
+``make signoff NUM_CORES=12`` from a fresh clone of commit 358dbdb into an
+empty build folder, once, start to end, on the same build machine as
+release-6. It started at 23:02.
+
+Change since release-6
+----------------------
+
+Release-6's ECO route took 241 scan-enable nets beside the 26 nets that the
+ECO had touched, because one of their SE pins lay within 10 um of a touched
+pin. That rule came from two DRT-1231 stops on closure-1, both on SE pins of
+untouched scan flops. With those nets the route's first pass over the die
+left 3,664 violations, the route took 85 minutes, and one of the rerouted
+scan-enable nets, ``net12462``, came back with a corner spacing on M3 against
+the held net ``_045246_`` that the router's own count did not hold.
+
+That marker is not an artefact of sign-off's tiling. The router's checker
+(``drt::check_drc``) finds it both on the ECO's routed DEF, in which the held
+nets are still FIXED, and on the final database, in a 22 x 22 um window
+around it::
+
+    violation type: Corner Spacing
+        srcs: net:_045246_ net:net12462
+        bbox = (131.5980, 68.9450) - (131.6160, 68.9530) on Layer M3
+
+so the router ended its last pass with a violation it did not count. The
+same window check also reports markers that sign-off does not (for example
+single-net end-of-line markers on held nets lying on a gcell boundary), so it
+cannot serve as the flow's own gate without a way to tell those apart, and
+none was added.
+
+Commit 358dbdb turns the scan-enable rule off by default
+(``ECO_SCAN_ENABLE_RADIUS ?= 0``), so the ECO routes only its own nets, and
+raises the route attempts to 12, since a pin that loses its access point
+(DRT-1231) now costs one attempt each. The rest of the flow is unchanged, so
+every stage up to the ECO's edits is expected to repeat release-6.
+
+Trial on release-6's database
+-----------------------------
+
+While release-7 ran synthesis, placement and its clock tree, the ECO stage
+of 358dbdb ran on release-6's routed database (release-6's clone moved to
+358dbdb, which changes only the ECO route and documents). It made release-6's
+edits exactly::
+
+    [INFO FLW-0981] eco before: setup 4.8 ps (TNS 0.0), hold 2.5 ps, 14 slew violations
+    [INFO FLW-0982] eco: 12 new, 2 resized, 0 vt swaps, 1 removed cells; 26 nets to route
+    [INFO FLW-0988] eco: 0 scan-enable nets within 0 um of a touched pin routed again
+    [INFO FLW-0985] eco: 67406 nets held as fixed wiring, 0 named for rerouting
+
+Its pin access passed without a DRT-1231 stop (13.8 minutes on four cores),
+and its first pass reached 40% with 49 violations. At that point it held
+29 GB, and release-7's detailed route, which needs as much, was about to
+start, so the trial was stopped by its process id. It gave no route result.
+
+Stages
+------
+
+Every stage up to the ECO's edits gave release-6's figures exactly, down to
+the detailed route's violation count after each pass (26,865, 3,914, 2,943,
+48, 6, 6, 0) and its wire length (617,935 um, 849,173 vias).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Cells
+     - Hold cells
+   * - Synthesis
+     - 3.6
+     -
+     -
+     -
+     -
+   * - Floorplan
+     - 2.4
+     -
+     -
+     -
+     -
+   * - Placement
+     - 15.3
+     - +20.0
+     - -3.7
+     - 67,604
+     - 0
+   * - Clock tree
+     - 27.7
+     - +26.2
+     - -7.3
+     - 72,393
+     - 1,871 (2.6%)
+   * - Global route
+     - 10.6
+     - +12.3
+     - +10.1
+     - 72,512
+     - 1,988 (2.7%)
+   * - Detailed route
+     - 171.8
+     -
+     -
+     -
+     -
+   * - Fill and final report
+     - 7.9
+     -
+     -
+     -
+     -
+
+Global route had no overflow, its densest 10 um bin is 70.3% (one of 186
+bins over 70%), and the clock tree has 1,365 leaves with a register clock
+slew at SS up to 29.1 ps. The detailed route ended with 0 violations after
+166 minutes of routing (peak 28.1 GB). Times are from each stage's log.
+
+ECO
+---
+
+The ECO stage made the same edits as release-6's and held every other net::
+
+    [INFO FLW-0981] eco before: setup 4.8 ps (TNS 0.0), hold 2.5 ps, 14 slew violations
+    [INFO FLW-0982] eco: 12 new, 2 resized, 0 vt swaps, 1 removed cells; 26 nets to route
+    [INFO FLW-0988] eco: 0 scan-enable nets within 0 um of a touched pin routed again
+    [INFO FLW-0985] eco: 67406 nets held as fixed wiring, 0 named for rerouting
+
+Its first route attempt passed pin access without a DRT-1231 stop, and its
+first pass over the die took about 28 minutes and left 205 violations
+(3,664 in release-6's attempt with 243 more nets). The next passes left 5,
+then 2, and the 2 stayed through passes 3 to 7, the last record at 04:22.
+The attempt runs up to 20 passes; if the 2 remain, make routes the nets they
+name again in a second attempt, as it did for release-5's shorts.
+
+Status at the time of writing
+-----------------------------
+
+The run was still in the ECO's first route attempt when this record was
+committed, so it has no verdict yet. A session ends at a fixed time and ends
+every run with it; if it ends this run, the record says at which step, and
+the run is continued by the same ``make signoff`` in the same clone and build
+folder, which redoes only the step that did not finish.

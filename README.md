@@ -43,6 +43,10 @@ release-5's first route attempt named, so it is not a sign-off run either.
 `signoff run` on its ECO database ended **SIGNOFF FAIL** on one M3 corner
 spacing left by the ECO's route and on the clock-slew pending row, which had
 nothing left to hold (clock slew at TT 34.6 ps).
+Run release-7 (runs/release_7.rst) is one `make signoff` from a fresh clone
+of commit 358dbdb, whose ECO routes only the nets it touched. It repeats
+release-6 exactly through the detailed route (0 violations); its verdict is
+given in its record once the run ends.
 Release 1.0 (run release-1) was rebuilt unchanged from its commit alone by run
 release-2 (runs/release_2.rst).
 Figures that pass through the SRAMs, and power and IR drop, are estimates,
@@ -123,8 +127,6 @@ Closed:
   Icarus run, the floorplan and scan targets, the scan shift simulation, the RC
   comparison, the feed points, and the views check (`make views-check`,
   `make views-check-fails`).
-- CI runs the flow and the function checks side by side, and passed in 707 s
-  on the last landing, under its aim of 20 minutes.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 Open:
@@ -137,7 +139,14 @@ Open:
   check but routing and clocks (runs/release_6.rst). Routing failed on one M3
   corner spacing between a held net and a scan-enable net that the ECO routed
   again (row in signoff/pending), which the ECO's detailed router did not
-  report. One `make signoff` takes about 7.5 hours on the slower machine.
+  report. The router's own checker finds that marker on the ECO's routed
+  database, so the router ended its last pass with a violation it did not
+  count; the flow has no check of its own after the ECO route, and sign-off's
+  routing check is the only one that catches such a marker. Commit 358dbdb
+  stops routing scan-enable nets again with the ECO's nets (241 in
+  release-6), so the ECO routes 26 nets and exposes far fewer held ones.
+  Release-7 runs that commit from a clean checkout. One `make signoff` takes
+  about 7.5 hours on the slower machine.
 - Clock slew at TT is met on release-6's database (34.6 ps against 60, at
   `u_dep.u_release.g_half[1].g_pool[3].payload[46]`), after 64.8 ps in
   release-4. Each leaf buffer of the clock tree is moved to the middle of its
@@ -176,6 +185,10 @@ Open:
   reason). The bench drives the nearest state, and the pool's unit test covers
   the case itself.
 - The steal and release latencies are exactly at their bound of 6 cycles.
+- CI runs the flow and the function checks side by side. It passed in 707 s
+  on the faster machine, and in 1,679 s on the last landing on the current
+  one, over its aim of 20 minutes; the flow through placement alone takes
+  about 20 minutes there.
 - The SRAM timing views are typical only, and sign-off derates them by 10%.
 
 ## Use
