@@ -132,15 +132,36 @@ The ECO stage made the same edits as release-6's and held every other net::
 Its first route attempt passed pin access without a DRT-1231 stop, and its
 first pass over the die took about 28 minutes and left 205 violations
 (3,664 in release-6's attempt with 243 more nets). The next passes left 5,
-then 2, and the 2 stayed through passes 3 to 7, the last record at 04:22.
-The attempt runs up to 20 passes; if the 2 remain, make routes the nets they
-name again in a second attempt, as it did for release-5's shorts.
+then 2, and the 2 stayed through the remaining passes to the 20th, 76
+minutes of routing in all (peak 30.4 GB). The attempt then failed as
+designed, and make routed the nets the two markers name again::
+
+    Error: eco_route.tcl, 209 eco: 2 violations remain after the detailed route, see .../6_eco_drc.rpt (nets _004605_ _016765_ net14729 net14730)
+    eco: route attempt 1 left violations, their 4 nets are routed again
+    [INFO FLW-0967] eco: _004605_ routed again for a violation of the earlier attempt
+    [INFO FLW-0967] eco: _016765_ routed again for a violation of the earlier attempt
+    [INFO FLW-0985] eco: 67404 nets held as fixed wiring, 2 named for rerouting
+
+These are release-5's two shorts again in substance: one held net is the
+same (``_016765_``) and the two new nets have the same names. The second
+attempt routed 28 nets, left 207 violations after its first pass (33
+minutes), 3 after the second and none after the third (67 minutes of
+routing), with no antenna violation and every held net identical to the
+base. The ECO stage took 2 h 45 min from its edits to the merged GDS
+(03:06 to 05:51), against 85 minutes for release-6's single attempt by hand
+with 243 nets: the first pass over the die costs about 30 minutes whatever
+the number of nets, and the failed attempt ran all 20 passes.
+
+The ECO's report::
+
+    before: setup 4.8 ps (TNS 0.0) at slow, hold 2.5 ps at fast, 14 slew violations
+    after: setup 6.5 ps (TNS 0.0) at slow, hold 4.5 ps at fast, 0 slew violations
 
 Status at the time of writing
 -----------------------------
 
-The run was still in the ECO's first route attempt when this record was
-committed, so it has no verdict yet. A session ends at a fixed time and ends
-every run with it; if it ends this run, the record says at which step, and
-the run is continued by the same ``make signoff`` in the same clone and build
-folder, which redoes only the step that did not finish.
+``signoff run`` started at 05:52 on the ECO's database. A session ends at a
+fixed time and ends every run with it; if it ends this run before its
+verdict, the record says so, and the run is continued by the same
+``make signoff`` in the same clone and build folder, which redoes only the
+step that did not finish.

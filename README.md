@@ -45,8 +45,10 @@ spacing left by the ECO's route and on the clock-slew pending row, which had
 nothing left to hold (clock slew at TT 34.6 ps).
 Run release-7 (runs/release_7.rst) is one `make signoff` from a fresh clone
 of commit 358dbdb, whose ECO routes only the nets it touched. It repeats
-release-6 exactly through the detailed route (0 violations); its verdict is
-given in its record once the run ends.
+release-6 exactly through the detailed route (0 violations). Its ECO ended
+with 0 violations on its second route attempt (setup +6.5 ps, hold +4.5 ps,
+no slew violation on the ECO's extraction); its sign-off verdict is given in
+its record once the run ends.
 Release 1.0 (run release-1) was rebuilt unchanged from its commit alone by run
 release-2 (runs/release_2.rst).
 Figures that pass through the SRAMs, and power and IR drop, are estimates,
