@@ -157,11 +157,37 @@ The ECO's report::
     before: setup 4.8 ps (TNS 0.0) at slow, hold 2.5 ps at fast, 14 slew violations
     after: setup 6.5 ps (TNS 0.0) at slow, hold 4.5 ps at fast, 0 slew violations
 
-Status at the time of writing
------------------------------
+Sign-off
+--------
 
-``signoff run`` started at 05:52 on the ECO's database. A session ends at a
-fixed time and ends every run with it; if it ends this run before its
-verdict, the record says so, and the run is continued by the same
-``make signoff`` in the same clone and build folder, which redoes only the
-step that did not finish.
+``make signoff`` then ran ``signoff run`` on the ECO's database (05:52 to
+06:13)::
+
+    PASS  slack        36 of 36 items passed, 308 s
+    PASS  clocks       16 of 16 items passed, 880 s
+    FAIL  routing      6 of 7 items passed, 1178 s
+            fail pending/rules/Corner_Spacing/M3: nothing fails under the pending row abacus_wss:routing:rules/Corner_Spacing/M3: remove the row
+    SIGNOFF FAIL abacus_wss (not signed off): 26 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every check passed but routing, and routing failed only on its pending row:
+the ECO's route left no violation, so release-6's corner spacing, made by a
+scan-enable net that this ECO no longer routes, is gone. Its figures: func
+setup at SS +7.3 ps, hold at FF +4.6 ps (shift setup at SS +4.63 ns), clock
+slew at TT 34.5 ps against 60, 0 DRC violations, static IR drop 1.53%,
+power 53.2 mW, 617,904 um of wire and 849,247 vias, mean register clock
+arrivals at SS 356.5 ps (clk_core) and 374.3 ps (clk_cfg).
+
+Of the project's own checks that followed, the Icarus check, the final
+floorplan targets and the floorplan targets' failing input passed. The row
+was removed from signoff/pending (commit e006401) and ``make signoff`` was
+stopped by its process id during the scan shift simulation, at 06:16, so
+that ``signoff run`` could run again on the same database before the
+session's end. The remaining own checks (scan shift simulation, views, RC
+fit and comparison, stage and hold margins) did not run on release-7.
+
+Second sign-off run
+-------------------
+
+``signoff run signoff/abacus_wss.toml -j 12 --record`` in the same clone,
+moved to e006401 (which changes only signoff/pending), on the same database,
+started at 06:17.
