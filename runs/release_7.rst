@@ -191,3 +191,16 @@ Second sign-off run
 ``signoff run signoff/abacus_wss.toml -j 12 --record`` in the same clone,
 moved to e006401 (which changes only signoff/pending), on the same database,
 started at 06:17.
+
+It ended at 06:38::
+
+    PASS  clocks       16 of 16 items passed, 962 s
+    PASS  routing      6 of 6 items passed, 1251 s
+    SIGNOFF PASS abacus_wss: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and recorded its figures in runs/signoff.csv. This is a sign-off of
+release-7's database, built by one ``make signoff`` from a clean checkout of
+358dbdb, but its verdict comes from a second ``signoff run`` after the stale
+row was removed, not from that ``make signoff`` alone, and the own checks
+listed above did not run on it. A ``make signoff`` from a clean checkout of
+e006401 or later, start to end, is still to be run.

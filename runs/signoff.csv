@@ -2,16 +2,16 @@ name,figure,value
 abacus_wss,bench_pool_ops_per_kcycle,1000
 abacus_wss,bench_release_latency_cycles,6
 abacus_wss,bench_steal_latency_cycles,6
-abacus_wss,cell_area_um2,10379.8
+abacus_wss,cell_area_um2,10391
 abacus_wss,core_area_um2,28622.3
 abacus_wss,die_area_um2,30320.5
 abacus_wss,excepted_endpoints,8
 abacus_wss,exceptions,8
-abacus_wss,hold_slack_ns,0.007376
+abacus_wss,hold_slack_ns,0.004615
 abacus_wss,max_delays_ns,1.176
 abacus_wss,period_ns,1.176
-abacus_wss,power_mw,53.1655
-abacus_wss,setup_slack_ns,0.008383
+abacus_wss,power_mw,53.1541
+abacus_wss,setup_slack_ns,0.007283
 abacus_wss,synth_cells,64598
 abacus_wss,timed_endpoints,50488
-abacus_wss,wire_length_um,616874
+abacus_wss,wire_length_um,617904

@@ -50,8 +50,10 @@ with 0 violations on its second route attempt. Its `signoff run` ended
 **SIGNOFF FAIL** only on the Corner_Spacing pending row, which nothing failed
 any more: every other check passed (func setup at SS +7.3 ps, hold at FF
 +4.6 ps, clock slew at TT 34.5 ps against 60, 0 DRC violations). The row is
-removed, and `signoff run` is run again on the same database (see its
-record for the verdict).
+removed, and `signoff run` again on the same database ended
+**SIGNOFF PASS abacus_wss: 27 passed** (runs/signoff.csv). That database is
+signed off, but not yet by one `make signoff` start to end: the scan shift
+simulation, views, RC fit and margin checks did not run on it.
 Release 1.0 (run release-1) was rebuilt unchanged from its commit alone by run
 release-2 (runs/release_2.rst).
 Figures that pass through the SRAMs, and power and IR drop, are estimates,
