@@ -239,3 +239,13 @@ class and a clock buffer at the ``clk_core`` pin through the same single
      - 0 after the ECO route
      - not measured
      - release_6.rst
+   * - release-7
+     - 8aed42f
+     - make signoff from a fresh clone of 358dbdb (ECO routes only its own 26 nets): every stage equal to release-6 through the detailed route (172 min, 0 violations); ECO second attempt 0 violations; signoff run failed only on the stale Corner_Spacing pending row, and after its removal signoff run on the same database ended SIGNOFF PASS, 27 passed; own checks after the scan shift simulation not run
+     - +7.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - not measured
+     - release_7.rst
