@@ -278,6 +278,8 @@ It leaves that buffer as a whole, in one cycle, when every job in it can be
 pushed and, for a set-up, when the dependency unit can take it.
 While a beat waits, the beats behind it wait too, and ``sub_ready`` falls once
 the buffer is full.
+``sub_ready`` is high exactly while the input buffer holds fewer than two beats,
+once the word clear has finished.
 
 Jobs are pushed to their pools in beat order.
 When both lanes of a beat name the same pool, lane 0 is pushed first and is
@@ -416,10 +418,15 @@ Otherwise it is pushed at the tail of the deque.
 Whenever the dispatch queue has a free entry, the pool pops the newest entry of
 its deque (last in, first out) into the queue.
 With the deque holding more than D entries and ``disp_ready`` high in every
-cycle, a pool dispatches one job in every cycle.
+cycle, a pool dispatches one job in every cycle in which no thief is granted
+on it.
+While a thief is granted on a pool whose deque holds more entries than its head
+cache, the refill takes the pool's SRAM port, and the pool makes no owner pop
+and takes no push other than a stolen arrival.
 
 Pushes to one pool are served one a cycle, in this order of sources: stolen
-arrivals, releases, submissions.
+arrivals, releases, submissions, in every cycle in which the refill does not
+take the pool's SRAM port.
 A push and a pop can both take place in one cycle.
 The pop then takes the newest entry from before the push, and the pushed job
 becomes the newest entry.
@@ -439,11 +446,11 @@ Thieves take entries from the head of a victim's deque, oldest first.
    * - Victim
      - An idle pool requests the pool with the largest count above ``STEAL_THRESHOLD``, taken from a snapshot of the eight counts made one cycle earlier. Ties go to the lowest pool number. A pool that is itself running a steal burst is never a victim. A burst runs from the cycle after the pool's request starts until the last entry granted to it has been pushed into it
    * - Burst
-     - A request asks for L = min(``STEAL_BURST``, 254 - reservation) entries. L is added to the thief's allowance and each arrival takes one from it; the rest is returned when the request ends. A pool with L = 0 does not request. The two places held back cover the pushes that the submission unit may hold for the pool (at most two) when the request starts
+     - A request asks for L = min(``STEAL_BURST``, 254 - reservation) entries. L is added to the thief's allowance and each arrival takes one from it; the rest is returned when the request ends. A pool with L = 0 or less does not request. The two places held back cover the pushes that the submission unit may hold for the pool (at most two) when the request starts
    * - Grant
      - Each victim grants one thief a cycle, round-robin among its requesters. After a core reset a victim's first grant goes to its lowest-numbered requester. Each later grant goes to the first requester after the thief granted last, counting up from that thief's number and wrapping from 7 to 0. The order is kept from one burst to the next and is set back only by ``rst_core_n``
    * - End
-     - A request ends when L entries are granted, when the victim's count is no longer above the threshold, or when a steal returns empty. A victim grants in a cycle only if its count two cycles earlier was above the threshold
+     - A request ends when L entries are granted, when the victim's count is no longer above the threshold, or when a steal returns empty. A victim grants in a cycle only if its count two cycles earlier was above the threshold. Clearing ``STEAL_ENABLE[p]`` stops new requests by pool p. A running request goes on until it ends
    * - Last entry
      - With one entry left, an owner pop and a steal in the same cycle go to the owner, and the steal returns empty
    * - Arrival
@@ -466,10 +473,15 @@ Registers
 The registers are on AXI4-Lite in clk_cfg, with 32-bit data and a 12-bit byte
 address.
 The slave serves one transaction at a time.
-A write is taken when both ``axi_awvalid`` and ``axi_wvalid`` are high, and
-``axi_awready`` and ``axi_wready`` rise together for one cycle.
+At a clk_cfg edge at which the slave is idle, it raises ``axi_awready`` and
+``axi_wready`` for one cycle if ``axi_awvalid`` and ``axi_wvalid`` are both
+high, and otherwise ``axi_arready`` if ``axi_arvalid`` is high.
+``axi_bvalid`` is high from the cycle after the write transfer, and
+``axi_rvalid`` from the second cycle after the read address transfer.
 When a write and a read are both waiting, the write is served first, so the read
 returns the written value.
+While writes are held off (see Resets), a waiting read is served first and
+returns the value from before the write.
 Registers whose value lives in clk_core (counters and pool status) are read from
 a copy that is frozen when the read is taken.
 The value returned is the one held at a clk_core edge between the read address
@@ -522,7 +534,7 @@ transfer and ``axi_rvalid``.
      - JOBS_SUBMITTED
      - RO
      - 0
-     - Jobs taken from the submission link
+     - Jobs taken from the submission link, counted in the cycle in which their beat leaves the input buffer
    * - 0x044
      - SETUPS
      - RO
@@ -552,7 +564,7 @@ transfer and ``axi_rvalid``.
      - ERR_SUBMIT
      - RO
      - 0
-     - Submission errors
+     - Submission errors, counted in the cycle in which their beat leaves the input buffer
    * - 0x05C
      - ERR_SETUP
      - RO
@@ -642,13 +654,17 @@ is lost too.
    * - sub_ready, cpl0_ready, cpl1_ready
      - Low from the synchronized core reset until the counter-word clear has finished. High again no later than 136 cycles after rst_core_n rises
    * - disp_valid
-     - Low from the synchronized core reset, until a job is pushed
+     - Low from one cycle after the ready outputs of clk_core fall, until a job is pushed
    * - axi_awready, axi_wready
      - Low while clk_cfg is in reset, and while clk_core is in reset or its clear runs (as seen in clk_cfg, up to one clk_cfg cycle later)
    * - axi_arready
      - Low while clk_cfg is in reset. Reads are served while clk_core is in reset and return zero for clk_core registers
    * - axi_bvalid, axi_rvalid
-     - Low from the synchronized cfg reset until a new access
+     - Low from one clk_cfg cycle after the ready outputs of clk_cfg fall, until a new access
+
+Because ``disp_valid``, ``axi_bvalid`` and ``axi_rvalid`` fall one cycle of
+their own clock after the ready outputs of their domain, a transfer on them can
+still take place at the first edge of the synchronized reset.
 
 The lengths above cover the two synchronizer stages and the one flop that
 carries each synchronized reset into the other domain, so that the other domain

@@ -181,8 +181,8 @@ Reservations
 ~~~~~~~~~~~~
 
 Each armed counter word reserves one place in its successor's pool, so that a
-release always finds room and the completion links never wait on a pool (review
-finding R4).
+release always finds room and the completion links never wait on a full pool
+(review finding R4).
 A thief also holds an allowance for the stolen entries still to arrive.
 The submission unit takes a job only while the pool's count, reservation,
 allowance and queued pushes stay below 256, or when the job can go straight to
