@@ -37,7 +37,7 @@ Runs are those of the top-level bench (``make test``), named by their plusargs.
      - Pool 5 holds 256 entries. A release for pool 5 waits at the head of the release queue, the queue fills and ``cpl_ready`` falls. An engine that cannot post its completion takes no job, so pool 5 never drains.
      - serious
      - Each pool reserves room for the successors armed for it. A submission is taken only while count plus reservation stays below 256.
-     - test=dependency: a pool filled to its limit with successors armed for it while completions arrive. The completion links never wait on the pool.
+     - test=dependency: a pool filled to its limit with successors armed for it while completions arrive. The completion links never wait on the pool's fill level.
    * - R5
      - After an odd number of commands the clk_cfg toggle and the clk_core copy are both 1. ``rst_cfg_n`` alone clears the toggle and clk_core sees an edge, so a command runs that nobody wrote. A reset of clk_core alone, or a write taken during it, repeats or loses a command.
      - serious

@@ -303,7 +303,10 @@ A job for pool p is taken from the input buffer only while either of these holds
   entry, so that the job goes straight to the dispatch queue and takes no deque
   entry.
 
-The second rule lets a job run when all 256 counter words are armed for its
+A beat with two jobs for p needs room for both: the sum under the first rule
+must be below 255, or under the second rule p's dispatch queue must have two
+free entries.
+The second rule lets jobs run when all 256 counter words are armed for their
 pool.
 A set-up is taken only under the first rule, applied to the successor's pool,
 and adds one to that pool's reservation.
@@ -366,8 +369,14 @@ Dependency unit behaviour
 
 Counter word w is stored in bank w[0] at address w[7:1].
 Each bank starts one operation a cycle: a completion or a set-up.
-Within a bank a set-up is started before a completion waiting in the same cycle,
-and a completion from link 0 before one from link 1.
+A set-up is not taken from the input buffer while either link holds a
+completion for its bank, from the edge at which that completion is transferred
+until it starts in the bank.
+The set-up beat, and the beats behind it, wait in the input buffer meanwhile.
+A set-up that has been taken starts in the next cycle, so a completion never
+waits for a set-up.
+Two completions for one bank that are transferred in one cycle start link 0
+first.
 
 A set-up reads its word first.
 If the word is armed, the set-up is a set-up error: ``ERR_SETUP`` grows by one,
@@ -390,7 +399,7 @@ including back-to-back operations in consecutive cycles.
    * - Completions for one word in consecutive cycles
      - Each sees the one before; the sum of decrements is applied
    * - A set-up and a completion for one word
-     - A completion transferred after a job from a later beat than the set-up has been dispatched sees the set-up. For completions that are not ordered in this way the order is free
+     - A completion transferred after a job from a later beat than the set-up has been dispatched sees the set-up. A completion transferred while the set-up waits in the input buffer, or before, is applied first. For other completions the order is free
    * - Two set-ups for one word
      - Taken in beat order. The second is a set-up error unless the word was released between them
 

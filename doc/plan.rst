@@ -188,6 +188,12 @@ The submission unit takes a job only while the pool's count, reservation,
 allowance and queued pushes stay below 256, or when the job can go straight to
 an empty pool's dispatch queue.
 The second rule keeps a pool usable when all 256 words are armed for it.
+Each pool therefore reports two registered flags, ``pool_bypass`` for one free
+dispatch-queue entry and ``pool_bypass_two`` for two, so that a beat with two
+jobs for one pool is also taken under the second rule.
+A release that takes one of those entries before the jobs arrive lowers the
+reservation by as much as the job it displaces adds to the count, so count,
+reservation and allowance stay within 256.
 
 Release queue
 ~~~~~~~~~~~~~
@@ -233,6 +239,8 @@ At that commit the benches reach the coverage bar of 90% of lines and
 branches, and CI measures coverage on every landing from then on.
 A later RTL change names the report, review finding or failing test that calls
 for it.
+The RTL has changed once since, for three defects that failing tests showed
+(runs/release_8.rst), and the outline stays as fixed here.
 
 The outline is fixed from the frozen synthesized area: 8,741.7 um2 of cells
 (buffers included) and 6,179.7 um2 of macros, 14,921 um2 in all, over a core
@@ -458,10 +466,10 @@ wss_submit
      - in
      - 8 x 9
      - From each pool, registered: count + reservation + allowance after the last edge
-   * - pool_bypass[p]
+   * - pool_bypass[p], pool_bypass_two[p]
      - in
-     - 8
-     - From each pool, registered: deque empty, nothing pending inside the pool, a free dispatch-queue entry
+     - 8, 8
+     - From each pool, registered: deque empty, nothing pending inside the pool, and one (two) free dispatch-queue entries
    * - push_valid[p], push_desc[p], push_ready[p]
      - out, out, in
      - 8, 8 x 64, 8
@@ -496,7 +504,7 @@ wss_dep
    * - setup_valid, setup_word, setup_count, setup_successor, setup_ready
      - in, in, in, in, out
      -
-     - From wss_submit
+     - From wss_submit. setup_ready is low while either completion link holds a completion for the set-up's bank, in its port flops or its queue
    * - release_valid[p], release_desc[p], release_ready[p]
      - out, out, in
      - 8, 8 x 64, 8
@@ -544,9 +552,9 @@ wss_pool (eight, parameter ``POOL``)
      - in
      - 5
      - From wss_steal: stolen entries still to arrive for this pool as thief
-   * - pool_load, pool_bypass
+   * - pool_load, pool_bypass, pool_bypass_two
      - out
-     - 9, 1
+     - 9, 1, 1
      - Registered, to wss_submit
    * - count, reservation
      - out

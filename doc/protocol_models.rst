@@ -21,12 +21,12 @@ A run fails when the checker reports an error or runs past 300 seconds.
      - head cache 2, ring 4, deque limit 4, dispatch queue 4, burst 2
      - 12,832
      - 287,616
-     - 3 s
+     - 2 s
    * - model/murphi/dep.m
      - 2 words a bank, counts up to 2, skids of 2, release queue 2
-     - 177,750
-     - 1,471,650
-     - 40 s
+     - 646,038
+     - 5,426,370
+     - 134 s
 
 Run times include the liveness phase and were taken on three threads.
 
@@ -82,7 +82,7 @@ Dependency pipeline
 The model holds two banks of two counter words, a two-entry skid for each
 completion link behind a registered ``cpl_ready``, one read-modify-write stage
 in each bank with the forwarding register of the last write, the release queue
-and the set-up input.
+and the set-up register.
 The bank returns old data on a read at the edge of a write to the same address.
 A reference applies every operation to its word when the operation starts, in
 start order, and each operation carries its reference outcome to the write.
@@ -96,25 +96,34 @@ The checks are:
   leaves the queue pays one owed release of its word;
 * a set-up on an armed word is refused, leaves the word as it was, and returns
   its reservation by a pulse at its write;
-* the reservation always equals the armed words, the owed releases and the
-  refused set-ups still in the pipeline;
+* the reservation always equals the armed words, the owed releases, the
+  held set-up and the refused set-ups still in the pipeline;
 * the skids and the release queue never overflow, so no completion or release
   is dropped;
+* a completion at the head of its skid loses its bank to the held set-up only
+  in its first cycle there, and waits at most two cycles in a row, one for the
+  set-up and one for a completion from link 0;
 * from every state the pipeline can drain, and both ready outputs can rise
   again, checked as liveness properties.
 
 Completions on either link may name any word with either decrement, including
 words that are not armed and decrements larger than the count.
-A set-up may come in any cycle for any word.
+A set-up may be offered in any cycle for any word, and an offer that is not
+taken may be changed or withdrawn in the next cycle.
 The pool takes the head of the release queue in any cycle or holds it.
 
 The model leaves out the word clear after reset, the successor pool and payload
 (the release carries its word), the event counters, and the ordering between a
 set-up and completions that passes through dispatch, which involves the
 engines.
+The links have no port flops in the model, so a completion is at its skid head
+in the cycle after its transfer.
+There it can lose its bank to a set-up taken in the cycle of the transfer, a
+cycle that the RTL spends in the port flops.
 Set-ups always arm a word with the largest count.
-With set-up counts of 1 and 2 the run reaches 508,698 states and takes 192 s,
-too close to the limit.
+With set-up counts of 1 and 2 the search passes 3.2 million states and takes
+293 s before the liveness phase starts, so the run cannot finish within the
+limit.
 Lower counts are still reached through decrements.
 
 Decisions not stated in the plan
@@ -145,7 +154,7 @@ The specification should state them.
    * - wss_dep
      - A link's ready also needs its skid to keep one entry free after this edge, counting a transfer whenever ready is high, so ``cpl_valid`` reaches only the north-edge flops.
    * - wss_dep
-     - A set-up starts in its bank in the cycle it arrives, so ``setup_ready`` stays high. Set-ups in every cycle on one bank hold off the completions for that bank.
+     - ``setup_ready`` is low while either link holds a completion for the bank of the set-up at the input, from the edge of its transfer until it starts. The held set-up starts in its bank in the next cycle, ahead of both links, while a completion transferred at the edge that took it is still in the port flops.
 
 Counterexamples
 ---------------
@@ -235,4 +244,9 @@ The RTL's dispatch queue takes both writes in that cycle instead (see the plan,
 Dispatch queue), which the model does not check.
 The RTL also serves a push and a pop of one pool in the same cycle, which the
 model does not.
+
+The dependency model serves link 0 ahead of link 1 in every cycle.
+The RTL gives a link 1 completion that lost its bank to link 0 the bank in the
+next cycle, and the bound on the wait at a skid head is checked only for the
+order of the model.
 

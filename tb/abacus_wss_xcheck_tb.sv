@@ -6,6 +6,20 @@ module abacus_wss_xcheck_tb;
   integer cycle;
   integer checks;
   reg judging;
+  reg watching;
+  integer release_errors;
+  integer slot;
+  integer word;
+  integer pool;
+  integer index;
+  integer taken_edge;
+  integer waited;
+  integer on_time;
+  reg [63:0] successor [0:63];
+  integer release_pool [0:63];
+  integer release_edge [0:63];
+  integer seen_edge [0:63];
+  reg reported [0:63];
 
   reg clk_core;
   reg clk_cfg;
@@ -126,6 +140,23 @@ module abacus_wss_xcheck_tb;
     end
   end
 
+  // released successors, each on its port within 6 cycles of its completion
+  always @(posedge clk_core) begin
+    #(period_ns * 0.9);
+    if (watching)
+      for (slot = 0; slot < 64; slot = slot + 1)
+        if (release_edge[slot] >= 0 && seen_edge[slot] < 0) begin
+          if (disp_valid[release_pool[slot]] === 1'b1 && disp_data[64 * release_pool[slot] +: 64] === successor[slot])
+            seen_edge[slot] = cycle + 1;
+          if (!reported[slot] && (seen_edge[slot] < 0 ? cycle + 1 : seen_edge[slot]) - release_edge[slot] > 6) begin
+            reported[slot] = 1'b1;
+            release_errors = release_errors + 1;
+            $display("XCHECK FAIL successor of word %0d not on disp port %0d within 6 cycles of its completion at clk_core edge %0d",
+                     slot, release_pool[slot], release_edge[slot]);
+          end
+        end
+  end
+
   task core_step;
     begin
       @(posedge clk_core);
@@ -160,6 +191,29 @@ module abacus_wss_xcheck_tb;
       core_step;
       cpl0_valid = 1'b0;
       cpl0_data = 48'd0;
+    end
+  endtask
+
+  // a completion on link 0 that is given up after limit cycles; edge_number is then -1
+  task complete_within(input [47:0] data, input integer limit, output integer edge_number);
+    integer held;
+    begin
+      edge_number = -1;
+      held = 0;
+      cpl0_valid = 1'b1;
+      cpl0_data = data;
+      #(period_ns * 0.65);
+      while (cpl0_ready !== 1'b1 && held < limit) begin
+        core_step;
+        held = held + 1;
+        #(period_ns * 0.65);
+      end
+      if (cpl0_ready === 1'b1) begin
+        core_step;
+        edge_number = cycle;
+        cpl0_valid = 1'b0;
+        cpl0_data = 48'd0;
+      end
     end
   endtask
 
@@ -224,6 +278,8 @@ module abacus_wss_xcheck_tb;
 
   initial begin
     judging = 1'b0;
+    watching = 1'b0;
+    release_errors = 0;
     checks = 0;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
@@ -284,8 +340,65 @@ module abacus_wss_xcheck_tb;
     submit({2'b01, 3'd4, 59'h30, 2'b01, 3'd3, 59'h31});
     axi_read(12'h014);
     repeat (40) core_step;
+
+    // releases into every pool, twenty of them for pool 2
+    axi_write(12'h004, 32'd0);
+    disp_ready = 8'hFF;
+    for (word = 0; word < 64; word = word + 1) begin
+      release_edge[word] = -1;
+      seen_edge[word] = -1;
+      reported[word] = 1'b0;
+    end
+    watching = 1'b1;
+    for (word = 10; word < 51; word = word + 1) begin
+      pool = word < 30 ? 2 : (word - 30) % 7;
+      if (word >= 30 && pool >= 2)
+        pool = pool + 1;
+      release_pool[word] = pool;
+      successor[word] = {2'b01, pool[2:0], 6'd0, 45'h5A5, word[7:0]};
+      submit({successor[word], 2'b10, word[7:0], 8'd1, 46'd0});
+    end
+
+    // the set-ups are ordered once a job from a later beat has left its port
+    submit({64'd0, 2'b01, 3'd0, 59'h51});
+    waited = 0;
+    while (!(disp_valid[0] === 1'b1 && disp_data[63:0] === {2'b01, 3'd0, 59'h51}) && waited < 20) begin
+      core_step;
+      waited = waited + 1;
+    end
+    core_step;
+    if (waited == 20) begin
+      release_errors = release_errors + 1;
+      $display("XCHECK FAIL job after the set-ups not on disp port 0 within 20 cycles");
+    end
+
+    // the other pools first, then pool 2
+    index = 0;
+    taken_edge = 0;
+    while (index < 41 && taken_edge >= 0) begin
+      word = index < 21 ? 30 + index : index - 11;
+      complete_within({word[7:0], 8'd1, 32'd0}, 40, taken_edge);
+      if (taken_edge < 0) begin
+        release_errors = release_errors + 1;
+        $display("XCHECK FAIL completion for word %0d not taken within 40 cycles, after %0d completions", word, index);
+      end
+      else
+        release_edge[word] = taken_edge;
+      index = index + 1;
+    end
+    repeat (10) core_step;
+    watching = 1'b0;
+    on_time = 0;
+    for (word = 10; word < 51; word = word + 1)
+      if (seen_edge[word] >= 0 && seen_edge[word] - release_edge[word] <= 6)
+        on_time = on_time + 1;
+    $display("xcheck: %0d of 41 successors on their ports within 6 cycles of their completions", on_time);
+
     $display("xcheck: %0d samples of the control outputs, none unknown", checks);
-    $display("XCHECK PASS");
+    if (release_errors == 0)
+      $display("XCHECK PASS");
+    else
+      $display("XCHECK FAIL %0d release checks", release_errors);
     $finish;
   end
 

@@ -501,6 +501,189 @@ package wss_case_pkg;
                transfer, drained);
     endtask
 
+    // the limit past the bound only ends the wait, so that a late job is reported with its latency
+    task automatic expect_out(input bit [63:0] job, input int port, input int bound, input string what,
+                              input string name);
+      longint transfer;
+      int waited;
+      waited = 0;
+      while (!model.jobs.exists(job)) begin
+        step();
+        waited++;
+        if (waited > 200)
+          bench_fail($sformatf("%s: %s not transferred within 200 cycles", what, name));
+      end
+      transfer = model.jobs[job].accepted;
+      while (model.jobs[job].state != JOB_DISPATCHED && vif.cycle < transfer + bound + 100)
+        step();
+      if (model.jobs[job].state != JOB_DISPATCHED)
+        bench_fail($sformatf("%s: %s not on port %0d by edge %0d, %0d cycles after its transfer at edge %0d (bound %0d)",
+                             what, name, port, vif.cycle, vif.cycle - transfer, transfer, bound));
+      if (model.jobs[job].first_seen - transfer > bound || model.jobs[job].port != port)
+        bench_fail($sformatf("%s: %s on port %0d %0d cycles after its transfer at edge %0d, expected port %0d within %0d",
+                             what, name, model.jobs[job].port, model.jobs[job].first_seen - transfer, transfer, port,
+                             bound));
+    endtask
+
+    // Pool 2's room is taken by armed words, so that a job gets in only by the empty-pool rule: first a job
+    // alone, then a beat with two, then a job for pool 3 in the beat behind them.
+    task automatic two_job_beat(input int armed);
+      bit [63:0] single;
+      bit [63:0] pair [2];
+      bit [63:0] behind;
+      bit [63:0] successor;
+      string what;
+      what = $sformatf("two-job beat, %0d words armed", armed);
+      set_ready(8'hFF, 100);
+      clear_counters_quiet();
+      for (int w = 0; w < armed; w++)
+        arm_word(w, 1, 2, successor);
+      settle(10);
+      check_pool_status(2, 0, armed, what);
+
+      submit_job(2, single);
+      expect_out(single, 2, 5, what, "the job alone");
+
+      pair[0] = stim.new_job(2);
+      pair[1] = stim.new_job(2);
+      behind = stim.new_job(3);
+      sub_queue.push_back({pair[1], pair[0]});
+      sub_queue.push_back({64'd0, behind});
+      expect_out(pair[0], 2, 6, what, "lane 0 of the pair");
+      expect_out(pair[1], 2, 6, what, "lane 1 of the pair");
+      if (model.jobs[pair[1]].dispatched <= model.jobs[pair[0]].dispatched)
+        bench_fail($sformatf("%s: lane 1 left port 2 at edge %0d, lane 0 at edge %0d", what,
+                             model.jobs[pair[1]].dispatched, model.jobs[pair[0]].dispatched));
+      expect_out(behind, 3, 6, what, "the pool 3 job behind the pair");
+      step(2);
+      if (!ready_sampled[0])
+        bench_fail($sformatf("%s: sub_ready low with the input buffer empty", what));
+      $display("%s: job alone out in %0d cycles, the pair in %0d and %0d, the pool 3 job in %0d", what,
+               model.jobs[single].first_seen - model.jobs[single].accepted,
+               model.jobs[pair[0]].first_seen - model.jobs[pair[0]].accepted,
+               model.jobs[pair[1]].first_seen - model.jobs[pair[1]].accepted,
+               model.jobs[behind].first_seen - model.jobs[behind].accepted);
+
+      drain(what);
+      check_pool_status(2, 0, 0, what);
+      check_counter(SETUPS, armed, what);
+      check_counter(RELEASES, armed, what);
+      check_counters(what);
+    endtask
+
+    task automatic case_two_job_beat();
+      reg_write(REG_STEAL_ENABLE, 32'h00);
+      two_job_beat(WORDS - 2);
+      two_job_beat(WORDS - 1);
+      two_job_beat(WORDS);
+      reg_write(REG_STEAL_ENABLE, 32'(STEAL_ENABLE_RESET));
+    endtask
+
+    // One completion for a bank that takes a set-up in every cycle. Word 200 + bank is armed and ordered
+    // first, and the stream arms 64 other words of the same bank for pool 1.
+    task automatic setup_stream(input int bank, input int link);
+      bit [63:0] released;
+      bit [63:0] successor [$];
+      bit [63:0] job;
+      longint beats;
+      longint first_setup;
+      longint transfer;
+      int waited;
+      int target;
+      int other;
+      string what;
+      target = 5;
+      other = 1;
+      what = $sformatf("set-up stream on bank %0d, completion on link %0d", bank, link);
+      set_ready(8'hFF, 100);
+      clear_counters_quiet();
+      arm_word(200 + bank, 1, target, released);
+      fence(0);
+      step(20);
+
+      beats = sub_beats;
+      for (int i = 0; i < 64; i++) begin
+        arm_word(2 * i + bank, 1, other, job);
+        successor.push_back(job);
+      end
+      waited = 0;
+      while (sub_beats == beats) begin
+        step();
+        waited++;
+        if (waited > 200)
+          bench_fail($sformatf("%s: the first set-up was not taken within 200 cycles", what));
+      end
+      first_setup = vif.cycle;
+      step_to(first_setup + 11);
+      send_completion(link, 200 + bank, 1);
+      expect_out(released, target, 6, what, "the successor");
+      wait_links_idle(200, what);
+      transfer = model.jobs[released].accepted;
+      if (transfer >= setup_last_edge)
+        bench_fail($sformatf("%s: the completion was taken at edge %0d, not before the last set-up at edge %0d", what,
+                             transfer, setup_last_edge));
+      $display("%s: completion taken %0d cycles after the first set-up, successor out %0d cycles later", what,
+               transfer - first_setup, model.jobs[released].first_seen - transfer);
+
+      fence(0);
+      for (int i = 0; i < 64; i++)
+        send_completion(link, 2 * i + bank, 1);
+      foreach (successor[i])
+        expect_out(successor[i], other, 6, what, $sformatf("the successor of word %0d", 2 * i + bank));
+      settle(10);
+      check_counter(SETUPS, 65, what);
+      check_counter(RELEASES, 65, what);
+      check_counters(what);
+      check_empty(what);
+    endtask
+
+    task automatic case_setup_stream();
+      reg_write(REG_STEAL_ENABLE, 32'h00);
+      for (int bank = 0; bank < 2; bank++)
+        for (int link = 0; link < 2; link++)
+          setup_stream(bank, link);
+      reg_write(REG_STEAL_ENABLE, 32'(STEAL_ENABLE_RESET));
+    endtask
+
+    // the four-state check's traffic: twenty successors for pool 2 and three for each other pool, one
+    // completion a cycle on link 0
+    task automatic case_release_every_pool();
+      bit [63:0] successor [WORDS];
+      int target [WORDS];
+      int order [$];
+      int slot;
+      string what;
+      what = "releases into every pool";
+      reg_write(REG_STEAL_ENABLE, 32'h00);
+      set_ready(8'hFF, 100);
+      clear_counters_quiet();
+      for (int w = 10; w < 30; w++)
+        target[w] = 2;
+      for (int w = 30; w < 51; w++) begin
+        slot = (w - 30) % (POOLS - 1);
+        target[w] = slot < 2 ? slot : slot + 1;
+      end
+      for (int w = 10; w < 51; w++)
+        arm_word(w, 1, target[w], successor[w]);
+      fence(0);
+      settle(10);
+
+      for (int w = 30; w < 51; w++)
+        order.push_back(w);
+      for (int w = 10; w < 30; w++)
+        order.push_back(w);
+      foreach (order[i])
+        send_completion(0, order[i], 1);
+      foreach (order[i])
+        expect_out(successor[order[i]], target[order[i]], 6, what, $sformatf("the successor of word %0d", order[i]));
+      settle(10);
+      check_counter(RELEASES, order.size(), what);
+      check_counters(what);
+      check_empty(what);
+      $display("%s: %0d successors, each on its port within 6 cycles of its completion", what, order.size());
+      reg_write(REG_STEAL_ENABLE, 32'(STEAL_ENABLE_RESET));
+    endtask
+
     // first head entries of each victim against the round robin of the specification
     task automatic rotation_case(input int victim, input bit [7:0] thieves, input string what);
       bit [63:0] list [$];
@@ -1121,6 +1304,12 @@ package wss_case_pkg;
         case_release_full();
       if (part("dep_ready_rises"))
         case_ready_rises();
+      if (part("dep_two_job_beat"))
+        case_two_job_beat();
+      if (part("dep_setup_stream"))
+        case_setup_stream();
+      if (part("dep_release_every_pool"))
+        case_release_every_pool();
       if (part("reset_sweep")) begin
         reset_sweep(1, 0);
         reset_sweep(0, 1);

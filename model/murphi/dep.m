@@ -3,6 +3,7 @@ const
   COUNT_MAX: 2;
   SKID_DEPTH: 2;
   RELEASE_DEPTH: 2;
+  WAIT_LIMIT: 2;
   WORDS: 2 * WORDS_PER_BANK;
   CHOICES: WORDS * COUNT_MAX;
 
@@ -46,11 +47,13 @@ var
   forward_valid: array [bank_t] of boolean;
   queue: array [release_index_t] of word_t;
   queue_count: 0..RELEASE_DEPTH;
+  setup_held: 0..WORDS;
 
   -- reference and accounting
   reference: array [word_t] of count_t;
   owed: array [word_t] of 0..RELEASE_DEPTH + 2;
   reservation: 0..WORDS + RELEASE_DEPTH + 4;
+  head_wait: array [link_t] of 0..WAIT_LIMIT;
 
 function bank_of(word: word_t): bank_t;
 begin
@@ -80,6 +83,15 @@ begin
   return total;
 end;
 
+function link_holds_bank(bank: bank_t): boolean;
+begin
+  return exists l: link_t do
+    exists i: skid_index_t do
+      i < skid_count[l] & bank_of(skid[l][i].word) = bank
+    end
+  end;
+end;
+
 function queued(word: word_t): 0..RELEASE_DEPTH;
 var
   total: 0..RELEASE_DEPTH;
@@ -100,7 +112,7 @@ function expected_reservation(): 0..WORDS + RELEASE_DEPTH + 4;
 var
   total: 0..WORDS + RELEASE_DEPTH + 4;
 begin
-  total := 0;
+  total := (setup_held != 0 ? 1 : 0);
   for b: bank_t do
     if stage_valid[b] & stage[b].kind = OP_SETUP & stage[b].expect_refused then
       total := total + 1;
@@ -148,6 +160,7 @@ begin
   for l: link_t do
     skid_count[l] := 0;
     cpl_ready[l] := false;
+    head_wait[l] := 0;
   end;
   undefine stage;
   undefine forward_word;
@@ -157,12 +170,13 @@ begin
   end;
   undefine queue;
   queue_count := 0;
+  setup_held := 0;
   reservation := 0;
 end;
 
 -- Set-ups always arm with the largest count. Lower counts are reached by
 -- decrements, and this keeps the run within its time limit.
-ruleset input0: choice_t; input1: choice_t; setup_input: 0..WORDS; release_ready: boolean do
+ruleset input0: choice_t; input1: choice_t; setup_offer: 0..WORDS; release_ready: boolean do
 rule "cycle"
   (input0 != 0 -> cpl_ready[0])
   & (input1 != 0 -> cpl_ready[1])
@@ -179,7 +193,11 @@ var
   needed: 0..2 * SKID_DEPTH + 6;
   moved: entry_t;
   next_ready: array [link_t] of boolean;
+  setup_taken: boolean;
 begin
+  -- set-up input, not taken while a link holds a completion for its bank
+  setup_taken := setup_offer != 0 & !link_holds_bank(bank_of(setup_offer - 1));
+
   -- bank arbitration: set-up, then link 0, then link 1
   undefine next_stage;
   for b: bank_t do
@@ -189,12 +207,19 @@ begin
     started[l] := false;
   end;
   for b: bank_t do
-    if setup_input != 0 & bank_of(setup_input - 1) = b then
+    if setup_held != 0 & bank_of(setup_held - 1) = b then
       next_valid[b] := true;
       next_stage[b].kind := OP_SETUP;
-      next_stage[b].word := setup_input - 1;
+      next_stage[b].word := setup_held - 1;
       next_stage[b].amount := COUNT_MAX;
-      reservation := reservation + 1;
+
+      -- The model has no port flops, so a completion transferred at the edge
+      -- that took the set-up meets it here. Only that first cycle may be lost.
+      for l: link_t do
+        if skid_count[l] > 0 & bank_of(skid[l][0].word) = b then
+          assert head_wait[l] = 0 "completion waits for a set-up taken after it";
+        end;
+      end;
     else
       for l: link_t do
         if !next_valid[b] & skid_count[l] > 0 then
@@ -288,6 +313,17 @@ begin
   end;
   reservation := reservation - unreserves;
 
+  -- A head waits at most one cycle for the held set-up and one more for a
+  -- link 0 completion to the same bank.
+  for l: link_t do
+    if skid_count[l] > 0 & !started[l] then
+      assert head_wait[l] < WAIT_LIMIT "completion waits too long for its bank";
+      head_wait[l] := head_wait[l] + 1;
+    else
+      head_wait[l] := 0;
+    end;
+  end;
+
   -- skids: started heads leave, transfers enter
   for l: link_t do
     if started[l] then
@@ -323,6 +359,14 @@ begin
 
   cpl_ready := next_ready;
 
+  -- set-up register
+  if setup_taken then
+    setup_held := setup_offer;
+    reservation := reservation + 1;
+  else
+    setup_held := 0;
+  end;
+
   stage := next_stage;
   stage_valid := next_valid;
 end;
@@ -347,7 +391,7 @@ invariant "reservation covers armed words, owed releases and set-ups in flight"
   reservation = expected_reservation();
 
 liveness "pipeline drains once inputs stop"
-  skid_count[0] = 0 & skid_count[1] = 0
+  skid_count[0] = 0 & skid_count[1] = 0 & setup_held = 0
   & !stage_valid[0] & !stage_valid[1] & queue_count = 0;
 
 liveness "completion links ready again"

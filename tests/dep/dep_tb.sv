@@ -86,12 +86,64 @@ module dep_tb;
   int cpl_transfers = 0;
   int ready_low_cycles = 0;
 
-  // transfers on the inputs, taken at the next edge
+  // set-ups against the completions held by the links
+  logic [1:0] recent_banks = '0;
+  int         setup_wins [2] = '{0, 0};
+  int         setups_held = 0;
+  int         ready_errors = 0;
+
+  task automatic check_setup();
+    logic held;
+    int   held_link;
+    int   held_word;
+    held = 1'b0;
+    held_link = 0;
+    held_word = 0;
+    for (int l = 0; l < 2; l++) begin
+      foreach (link_queue[l][i]) begin
+        if (!held && link_queue[l][i].word[0] == setup_word[0]) begin
+          held = 1'b1;
+          held_link = l;
+          held_word = int'(link_queue[l][i].word);
+        end
+      end
+    end
+
+    // Every transfer, a format error too, may hold its bank in the cycle after
+    // the edge, so ready is left free in that cycle.
+    if (setup_valid && !rst && clear_done) begin
+      if (held || recent_banks[setup_word[0]])
+        setups_held++;
+      if (setup_ready && held) begin
+        ready_errors++;
+        if (ready_errors <= 5)
+          fail($sformatf("set-up for word %0d taken while link %0d holds a completion for word %0d",
+                         setup_word, held_link, held_word));
+      end else if (!setup_ready && !held && !recent_banks[setup_word[0]]) begin
+        ready_errors++;
+        if (ready_errors <= 5)
+          fail($sformatf("setup_ready low for word %0d with no completion held for its bank", setup_word));
+      end
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      if (dut.head_valid[l] && dut.start_setup[dut.head_word[l][0]]) begin
+        setup_wins[l]++;
+        if (setup_wins[l] == 1)
+          fail($sformatf("link %0d completion for word %0d lost its bank to a set-up", l, dut.head_word[l]));
+      end
+      if (!dut.head_valid[l] || (l == 0 ? dut.link0_grant != 0 : dut.link1_grant != 0))
+        setup_wins[l] = 0;
+    end
+  endtask
+
+  // transfers on the inputs, taken at the next edge, then the bank starts
   logic take0 = 1'b0;
   logic take1 = 1'b0;
   logic take_setup = 1'b0;
 
   always @(negedge clk) begin
+    check_setup();
     take0 = cpl0_valid && cpl0_ready;
     take1 = cpl1_valid && cpl1_ready;
     take_setup = setup_valid && setup_ready;
@@ -103,6 +155,15 @@ module dep_tb;
       setup_queue.push_back('{setup_word, setup_count, setup_successor});
     if (!rst && clear_done && (!cpl0_ready || !cpl1_ready))
       ready_low_cycles++;
+    recent_banks = '0;
+    if (take0)
+      recent_banks[cpl0_data[40]] = 1'b1;
+    if (take1)
+      recent_banks[cpl1_data[40]] = 1'b1;
+    for (int b = 0; b < 2; b++) begin
+      if (!rst && dut.start_valid[b])
+        start_operation(b);
+    end
   end
 
   task automatic record_completion(input int link, input logic [47:0] data);
@@ -114,13 +175,6 @@ module dep_tb;
   endtask
 
   // bank starts, checked against each source and applied to the reference
-  always @(negedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (!rst && dut.start_valid[b])
-        start_operation(b);
-    end
-  end
-
   task automatic start_operation(input int b);
     logic [7:0] word;
     if (dut.start_setup[b]) begin
@@ -456,6 +510,56 @@ module dep_tb;
     wait_cycles(20);
     check_totals("back to back");
 
+    // set-ups to bank 0 in every cycle while a completion for bank 0 waits
+    arm(30, 1, 6, 53'h66);
+    wait_cycles(4);
+    begin
+      int word;
+      int sent;
+      int started;
+      int setups_after;
+      word = 100;
+      sent = -1;
+      started = -1;
+      setups_after = 0;
+      setup_valid <= 1'b1;
+      setup_word <= 8'(word);
+      setup_count <= 8'd1;
+      setup_successor <= {3'd0, 53'(word)};
+      for (int t = 0; t < 40; t++) begin
+        next_cycle();
+        if (take_setup) begin
+          word += 2;
+          setup_word <= 8'(word);
+          setup_successor <= {3'd0, 53'(word)};
+          if (started >= 0)
+            setups_after++;
+        end
+        if (t == 4) begin
+          cpl0_valid <= 1'b1;
+          cpl0_data <= {8'd30, 8'd1, 32'd0};
+        end
+        if (take0) begin
+          cpl0_valid <= 1'b0;
+          sent = cycle;
+        end
+        if (sent >= 0 && started < 0 && link_queue[0].size() == 0)
+          started = cycle;
+      end
+      setup_valid <= 1'b0;
+      if (started < 0)
+        fail("completion for bank 0 not started in 35 cycles of set-ups to bank 0");
+      else if (started - sent > 8)
+        fail($sformatf("completion for bank 0 started %0d cycles after its transfer", started - sent));
+      else
+        $display("set-up stream: completion started %0d cycles after its transfer, %0d set-ups after it",
+                 started - sent, setups_after);
+      if (started >= 0 && setups_after == 0)
+        fail("set-ups to bank 0 did not resume after the completion");
+    end
+    wait_cycles(20);
+    check_totals("set-up stream");
+
     // both links at full rate on separate banks, no set-ups: ready stays high
     begin
       int low_before;
@@ -548,6 +652,9 @@ module dep_tb;
       $display("reset: clear done %0d cycles after reset ended", cycle - start);
     end
 
+    $display("set-ups held for a completion of their bank in %0d cycles", setups_held);
+    if (ready_errors > 5)
+      fail($sformatf("setup_ready wrong in %0d cycles in all", ready_errors));
     if (errors == 0)
       $display("PASS dep_tb");
     else

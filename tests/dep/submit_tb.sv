@@ -11,6 +11,7 @@ module submit_tb;
   logic                   clear_done = 1'b0;
   logic [POOLS-1:0][8:0]  pool_load = '0;
   logic [POOLS-1:0]       pool_bypass = '0;
+  logic [POOLS-1:0]       pool_bypass_two = '0;
   logic [POOLS-1:0]       push_valid;
   logic [POOLS-1:0][63:0] push_desc;
   logic [POOLS-1:0]       push_ready = '0;
@@ -53,6 +54,7 @@ module submit_tb;
   int release_percent = 5;
   int max_load = 0;
   int bypass_pushes = 0;
+  logic [POOLS-1:0] push_hold = '0;
 
   // expectations from the beats taken at the port
   logic [63:0] expected_push [POOLS][$];
@@ -65,13 +67,17 @@ module submit_tb;
   int seen_reserve [POOLS];
   int beats = 0;
 
+  function automatic logic bad_setup(input logic [127:0] beat);
+    return beat[53:46] == 0 || beat[45:0] != 0 || beat[127:126] != 2'b01 || beat[122:117] != 0;
+  endfunction
+
   function automatic void decode(input logic [127:0] beat);
     logic [63:0] lane [2];
     lane[0] = beat[63:0];
     lane[1] = beat[127:64];
     beats++;
     if (lane[0][63:62] == 2'b10) begin
-      if (lane[0][53:46] == 0 || lane[0][45:0] != 0 || lane[1][63:62] != 2'b01 || lane[1][58:53] != 0) begin
+      if (bad_setup(beat)) begin
         expect_errors++;
       end else begin
         expected_setup.push_back({lane[0][61:54], lane[0][53:46], lane[1][61:59], lane[1][52:0]});
@@ -91,6 +97,70 @@ module submit_tb;
     end
   endfunction
 
+  // input buffer and push queues as the unit should hold them
+  logic [127:0] buffer_model [$];
+  int           queued_model [POOLS];
+  int           pair_bypasses = 0;
+  logic         head_reported = 1'b0;
+
+  function automatic logic room(input int p, input int jobs);
+    if (jobs == 2)
+      return queued_model[p] == 0 && (int'(pool_load[p]) < 255 || pool_bypass_two[p]);
+    return queued_model[p] < 2 && (int'(pool_load[p]) + queued_model[p] < 256 || (pool_bypass[p] && queued_model[p] == 0));
+  endfunction
+
+  function automatic logic beat_leaves(input logic [127:0] beat);
+    logic [63:0] lane0;
+    logic [63:0] lane1;
+    logic        job0;
+    logic        job1;
+    lane0 = beat[63:0];
+    lane1 = beat[127:64];
+    if (lane0[63:62] == 2'b10)
+      return bad_setup(beat) || (setup_ready && int'(pool_load[lane1[61:59]]) + queued_model[lane1[61:59]] < 256);
+    job0 = lane0[63:62] == 2'b01;
+    job1 = lane1[63:62] == 2'b01;
+    if (job0 && job1 && lane0[61:59] == lane1[61:59])
+      return room(int'(lane0[61:59]), 2);
+    return (!job0 || room(int'(lane0[61:59]), 1)) && (!job1 || room(int'(lane1[61:59]), 1));
+  endfunction
+
+  task automatic check_leave();
+    logic [63:0] lane [2];
+    logic        expected;
+    if (buffer_model.size() == 0) begin
+      if (dut.leave)
+        fail("a beat left an empty buffer");
+      return;
+    end
+    lane[0] = buffer_model[0][63:0];
+    lane[1] = buffer_model[0][127:64];
+    expected = beat_leaves(buffer_model[0]);
+    if (dut.leave != expected && !head_reported) begin
+      int    p;
+      string state;
+      p = int'(lane[1][61:59]);
+      state = $sformatf("pool %0d load %0d, bypass %b, bypass_two %b, queued %0d",
+                        p, pool_load[p], pool_bypass[p], pool_bypass_two[p], queued_model[p]);
+      if (expected)
+        fail($sformatf("beat %h held in the buffer (%s)", buffer_model[0], state));
+      else
+        fail($sformatf("beat %h left the buffer without room (%s)", buffer_model[0], state));
+      head_reported = 1'b1;
+    end
+    if (!dut.leave)
+      return;
+    if (lane[0][63:62] == 2'b01 && lane[1][63:62] == 2'b01 && lane[0][61:59] == lane[1][61:59]
+        && pool_load[lane[0][61:59]] >= 255)
+      pair_bypasses++;
+    for (int l = 0; l < 2; l++) begin
+      if (lane[l][63:62] == 2'b01 && lane[0][63:62] != 2'b10)
+        queued_model[lane[l][61:59]]++;
+    end
+    void'(buffer_model.pop_front());
+    head_reported = 1'b0;
+  endtask
+
   logic take_beat = 1'b0;
   logic [POOLS-1:0] take_push = '0;
   logic [POOLS-1:0] take_reserve = '0;
@@ -101,6 +171,11 @@ module submit_tb;
       decode(sub_data);
     take_push = push_valid & push_ready;
     take_reserve = reserve_inc;
+    check_leave();
+    for (int p = 0; p < POOLS; p++)
+      queued_model[p] -= int'(take_push[p]);
+    if (take_beat)
+      buffer_model.push_back(sub_data);
     for (int p = 0; p < POOLS; p++) begin
       if (take_push[p]) begin
         if (expected_push[p].size() == 0)
@@ -161,7 +236,8 @@ module submit_tb;
         max_load = deque_count[p] + reservation[p];
       pool_load[p] <= 9'(deque_count[p] + reservation[p]);
       pool_bypass[p] <= deque_count[p] == 0 && dispatch_count[p] < 4;
-      push_ready[p] <= $urandom_range(99, 0) < push_percent;
+      pool_bypass_two[p] <= deque_count[p] == 0 && dispatch_count[p] < 3;
+      push_ready[p] <= !push_hold[p] && $urandom_range(99, 0) < push_percent;
     end
   end
 
@@ -252,8 +328,8 @@ module submit_tb;
       if (seen_reserve[p] != expect_reserve[p])
         fail($sformatf("%s: pool %0d reserve_inc %0d, expected %0d", phase, p, seen_reserve[p], expect_reserve[p]));
     end
-    $display("%s: cycle %0d, beats %0d, jobs %0d, errors %0d, bypass pushes %0d, highest load %0d",
-             phase, cycle, beats, seen_jobs, seen_errors, bypass_pushes, max_load);
+    $display("%s: cycle %0d, beats %0d, jobs %0d, errors %0d, bypass pushes %0d, pairs past the room %0d, highest load %0d",
+             phase, cycle, beats, seen_jobs, seen_errors, bypass_pushes, pair_bypasses, max_load);
   endtask
 
   initial begin
@@ -263,6 +339,7 @@ module submit_tb;
       dispatch_count[p] = 0;
       expect_reserve[p] = 0;
       seen_reserve[p] = 0;
+      queued_model[p] = 0;
     end
 
     wait_cycles(4);
@@ -309,27 +386,67 @@ module submit_tb;
     wait_cycles(600);
     check_totals("random");
 
-    // every pool armed to its limit: only a lone job per empty pool passes
+    // every pool armed to its limit
     setup_percent = 0;
     release_percent = 0;
     dispatch_percent = 0;
+    push_percent = 100;
     for (int p = 0; p < POOLS; p++)
       reservation[p] = 256;
     wait_cycles(8);
+
     send({2'b01, 3'd3, 59'h1, 2'b00, 62'd0});
     wait_cycles(4);
     if (dispatch_count[3] != 1)
       fail("lone job did not bypass into the dispatch queue");
-    send({2'b01, 3'd5, 59'h2, 2'b01, 3'd5, 59'h3});
+
+    // two jobs for one pool with two free dispatch entries, at load 256 and 255
+    send({2'b01, 3'd2, 59'hC, 2'b01, 3'd2, 59'hB});
+    wait_cycles(8);
+    if (expected_push[2].size() != 0 || dispatch_count[2] != 2 || deque_count[2] != 0)
+      fail("two jobs at load 256 did not bypass into the dispatch queue");
+    reservation[2] = 0;
+
+    reservation[0] = 255;
+    dispatch_count[0] = 2;
+    wait_cycles(4);
+    send({2'b01, 3'd0, 59'hE, 2'b01, 3'd0, 59'hD});
+    wait_cycles(8);
+    if (expected_push[0].size() != 0 || dispatch_count[0] != 4 || deque_count[0] != 0)
+      fail("two jobs at load 255 did not bypass into the dispatch queue");
+    reservation[0] = 0;
+
+    // one free dispatch entry: the pair waits, and the beat behind it too
+    reservation[5] = 255;
+    dispatch_count[5] = 3;
+    wait_cycles(4);
+    send({2'b01, 3'd5, 59'h3, 2'b01, 3'd5, 59'h2});
     wait_cycles(20);
     if (expected_push[5].size() != 2 || push_valid[5])
-      fail("two jobs for a full pool left the buffer");
+      fail("two jobs for one free dispatch entry left the buffer");
     send({2'b01, 3'd6, 59'h4, 2'b00, 62'd0});
     wait_cycles(20);
     if (expected_push[6].size() != 1)
       fail("a beat overtook the waiting beat");
     reservation[5] = 254;
     wait_cycles(20);
+    if (expected_push[5].size() != 0 || expected_push[6].size() != 0)
+      fail("two jobs within the room were held");
+
+    // a push still queued for the pool holds the pair back
+    push_hold[1] = 1'b1;
+    wait_cycles(2);
+    send({2'b01, 3'd1, 59'hF, 2'b00, 62'd0});
+    send({2'b01, 3'd1, 59'h11, 2'b01, 3'd1, 59'h10});
+    wait_cycles(10);
+    if (buffer_model.size() != 1)
+      fail("two jobs left the buffer behind a queued push");
+    push_hold[1] = 1'b0;
+    wait_cycles(10);
+    if (expected_push[1].size() != 0 || dispatch_count[1] != 3 || deque_count[1] != 0)
+      fail("two jobs behind a queued push did not bypass into the dispatch queue");
+    reservation[1] = 0;
+    wait_cycles(10);
 
     // room rule at the limit, with no bypass
     dispatch_count[4] = 4;
@@ -357,6 +474,24 @@ module submit_tb;
       reservation[p] = 0;
     wait_cycles(50);
     check_totals("armed pools");
+
+    // random jobs for two pools armed to 255 and 256
+    for (int p = 0; p < POOLS; p++)
+      reservation[p] = 255 + p % 2;
+    pool_span = 2;
+    valid_percent = 100;
+    bad_percent = 0;
+    dispatch_percent = 40;
+    driving = 1'b1;
+    wait_cycles(2000);
+    driving = 1'b0;
+    wait_cycles(20);
+    for (int p = 0; p < POOLS; p++)
+      reservation[p] = 0;
+    dispatch_percent = 100;
+    pool_span = 8;
+    wait_cycles(50);
+    check_totals("armed, random");
 
     // set-up held off by the dependency unit
     setup_ready = 1'b0;

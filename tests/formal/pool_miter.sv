@@ -20,6 +20,7 @@ module pool_miter (
     logic        release_ready;
     logic [8:0]  pool_load;
     logic        pool_bypass;
+    logic        pool_bypass_two;
     logic [8:0]  count;
     logic [8:0]  reservation;
     logic        empty;
@@ -63,6 +64,7 @@ module pool_miter (
     .allowance     (allowance),
     .pool_load     (gold.pool_load),
     .pool_bypass   (gold.pool_bypass),
+    .pool_bypass_two (gold.pool_bypass_two),
     .count         (gold.count),
     .reservation   (gold.reservation),
     .empty         (gold.empty),
@@ -96,6 +98,7 @@ module pool_miter (
     .allowance     (allowance),
     .pool_load     (mutant.pool_load),
     .pool_bypass   (mutant.pool_bypass),
+    .pool_bypass_two (mutant.pool_bypass_two),
     .count         (mutant.count),
     .reservation   (mutant.reservation),
     .empty         (mutant.empty),
@@ -264,6 +267,7 @@ module pool_miter (
       assert (u_gold.pop_return == u_mutant.pop_return);
       assert (u_gold.queue_credit == u_mutant.queue_credit);
       assert (u_gold.pool_bypass == u_mutant.pool_bypass);
+      assert (u_gold.pool_bypass_two == u_mutant.pool_bypass_two);
       assert (u_gold.empty == u_mutant.empty);
       assert (u_gold.u_queue.fill == u_mutant.u_queue.fill);
       assert (u_gold.u_queue.disp_valid == u_mutant.u_queue.disp_valid);

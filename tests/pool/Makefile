@@ -1,20 +1,23 @@
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/pool
+BUILD ?= $(ROOT)/build/pool
+RTL_DIR ?= $(ROOT)/rtl
 DEPTH ?= 12
 SEED ?= 1
 CYCLES ?= 200000
 THREADS ?= 2
 
-RTL := $(ROOT)/rtl/wss_pkg.sv $(ROOT)/rtl/wss_clock_gate.sv $(ROOT)/rtl/wss_sram_256x64.sv \
-       $(ROOT)/rtl/wss_pool_cache.sv $(ROOT)/rtl/wss_pool_queue.sv $(ROOT)/rtl/wss_pool.sv
+RTL := $(RTL_DIR)/wss_pkg.sv $(RTL_DIR)/wss_clock_gate.sv $(RTL_DIR)/wss_sram_256x64.sv \
+       $(RTL_DIR)/wss_pool_cache.sv $(RTL_DIR)/wss_pool_queue.sv $(RTL_DIR)/wss_pool.sv
 MODELS := $(ROOT)/macros/fakeram_256x64.v $(ROOT)/tb/cells/ICGx1_ASAP7_75t_R.sv
 BENCH := $(ROOT)/tests/pool/tb_pool.sv
 SIM := $(BUILD)/depth$(DEPTH)/Vtb_pool
 
 .PHONY: sim icarus lint synth all clean
 
+# the bench exits with status 0 on a failure too, so its log decides
 sim: $(SIM)
-	cd $(BUILD) && $(SIM) +verilator+seed+$(SEED)
+	cd $(BUILD) && $(SIM) +verilator+seed+$(SEED) | tee depth$(DEPTH)/sim.log
+	grep -q '^PASS tb_pool' $(BUILD)/depth$(DEPTH)/sim.log
 
 all:
 	$(MAKE) sim DEPTH=8
@@ -34,7 +37,8 @@ icarus:
 	mkdir -p $(BUILD)
 	iverilog -g2012 -P tb_pool.DEPTH=$(DEPTH) -P tb_pool.RANDOM_CYCLES=40000 \
 	  -o $(BUILD)/tb_pool_depth$(DEPTH).vvp $(RTL) $(MODELS) $(BENCH)
-	cd $(BUILD) && vvp -n tb_pool_depth$(DEPTH).vvp
+	cd $(BUILD) && vvp -n tb_pool_depth$(DEPTH).vvp | tee tb_pool_depth$(DEPTH).log
+	grep -q '^PASS tb_pool' $(BUILD)/tb_pool_depth$(DEPTH).log
 
 lint:
 	verilator --lint-only -Wall --top-module wss_pool $(RTL) $(MODELS)

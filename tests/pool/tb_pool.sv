@@ -23,6 +23,7 @@ module tb_pool;
   logic [4:0]  allowance = '0;
   logic [8:0]  pool_load;
   logic        pool_bypass;
+  logic        pool_bypass_two;
   logic [8:0]  count;
   logic [8:0]  reservation;
   logic        empty;
@@ -56,6 +57,7 @@ module tb_pool;
     .allowance     (allowance),
     .pool_load     (pool_load),
     .pool_bypass   (pool_bypass),
+    .pool_bypass_two (pool_bypass_two),
     .count         (count),
     .reservation   (reservation),
     .empty         (empty),
@@ -107,6 +109,7 @@ module tb_pool;
   int          refill_popped;
   int          double_writes;
   int          deepest;
+  int          bypass_one_only;
 
   function automatic logic [63:0] new_desc();
     next_id++;
@@ -203,7 +206,7 @@ module tb_pool;
     size = deque_model.size();
 
     if ((^{push_ready, release_ready, steal_served, steal_empty, disp_valid, ev_dispatched, count,
-           reservation, pool_load, pool_bypass, empty, dut.pop, dut.push_direct}) === 1'bx)
+           reservation, pool_load, pool_bypass, pool_bypass_two, empty, dut.pop, dut.push_direct}) === 1'bx)
       fail("unknown control output");
     if (int'(count) != size)
       fail($sformatf("count %0d, model %0d", count, size));
@@ -215,6 +218,11 @@ module tb_pool;
       fail("empty flag");
     if (pool_bypass != ((size == 0) && !dut.pop_return && (dispatch_model.size() < 4)))
       fail("pool_bypass flag");
+    if (pool_bypass_two != ((size == 0) && !dut.pop_return && (dispatch_model.size() < 3)))
+      fail($sformatf("pool_bypass_two flag %0d with count %0d, %0d dispatch entries, pop_return %0d",
+                     pool_bypass_two, size, dispatch_model.size(), dut.pop_return));
+    if (pool_bypass && !pool_bypass_two)
+      bypass_one_only++;
     if (!disp_valid && (disp_data !== '0))
       fail("disp_data not zero while disp_valid is low");
     if (ev_dispatched != (disp_valid && disp_ready))
@@ -372,6 +380,7 @@ module tb_pool;
     refill_popped = 0;
     double_writes = 0;
     deepest = 0;
+    bypass_one_only = 0;
     fill_only = 1'b0;
     push_done = 1'b0;
     release_done = 1'b0;
@@ -436,6 +445,7 @@ module tb_pool;
              collisions[1], collisions[2], collisions[3]);
     $display("ring swaps %0d, cache swaps %0d, refills taken by a pop %0d, double queue writes %0d, deepest %0d",
              swaps_ring, swaps_cache, refill_popped, double_writes, deepest);
+    $display("pool_bypass high with one free dispatch entry: %0d cycles", bypass_one_only);
 
     // drain
     quiet();
