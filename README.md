@@ -19,43 +19,27 @@ around the block in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The RTL is frozen at commit 8aed42f. Release 1.1 is run release-3
-(runs/release_3.rst): one `make signoff` from a fresh clone of commit e689374
-into an empty build folder, start to end, which ended
-**SIGNOFF PASS abacus_wss: 27 passed** (not applicable: lock, frozen, antenna,
-rebuilt, levels, faults, record). Of the 13 steps of `make signoff`, 12 passed
-and the project's own RC comparison failed on 5 of 500 paths. The figures below
-are that run's unless the run column names another.
-Run release-4 (runs/release_4.rst) then took the current flow (commit 7cd7eed,
-hold repair by endpoint class and a clock buffer at the `clk_core` pin) from a
-fresh clone through the same `make signoff`. It ended **SIGNOFF FAIL** on one
-check, clock slew at TT (64.8 ps against 60 on 5 sinks of one gated leaf), so
-release 1.1 stays the signed-off release.
-Run release-5 (runs/release_5.rst) took the flow with the clock tree's leaf
-buffers held at the middle of their loads (commit 50d8a26) from a fresh clone
-through the same `make signoff`. It stopped in the ECO stage's route with two
-M2 shorts between new and held nets, so it ran no sign-off and gives no
-verdict; the figures it did make are in its record.
-Run release-6 (runs/release_6.rst) repeated release-5 from a fresh clone of
-commit 1542529 on a machine about twice as slow, with every figure identical
-up to the ECO's edits. Its ECO stage was resumed by hand with the nets that
-release-5's first route attempt named, so it is not a sign-off run either.
-`signoff run` on its ECO database ended **SIGNOFF FAIL** on one M3 corner
-spacing left by the ECO's route and on the clock-slew pending row, which had
-nothing left to hold (clock slew at TT 34.6 ps).
-Run release-7 (runs/release_7.rst) is one `make signoff` from a fresh clone
-of commit 358dbdb, whose ECO routes only the nets it touched. It repeats
-release-6 exactly through the detailed route (0 violations). Its ECO ended
-with 0 violations on its second route attempt. Its `signoff run` ended
-**SIGNOFF FAIL** only on the Corner_Spacing pending row, which nothing failed
-any more: every other check passed (func setup at SS +7.3 ps, hold at FF
-+4.6 ps, clock slew at TT 34.5 ps against 60, 0 DRC violations). The row is
-removed, and `signoff run` again on the same database ended
-**SIGNOFF PASS abacus_wss: 27 passed** (runs/signoff.csv). That database is
-signed off, but not yet by one `make signoff` start to end: the scan shift
-simulation, views, RC fit and margin checks did not run on it.
-Release 1.0 (run release-1) was rebuilt unchanged from its commit alone by run
-release-2 (runs/release_2.rst).
+The RTL was frozen at commit 8aed42f and has changed once since, at commit
+21701e9, for three defects that failing tests showed: a beat with two jobs
+for a pool with 255 or 256 words armed stopped the submission link, a stream
+of set-ups held a completion out, and a signed index kept releases from four
+pools under IEEE 1800 rules (runs/release_8.rst). The RTL, bench, unit tests,
+protocol models and `signoff run --only lock,design,bench,coverage,mutants`
+pass on it (bench 16 of 16, coverage 3 of 3, mutants 28 of 30).
+
+The current RTL is not yet laid out and signed off. Its layout, run
+release-8, is one `make signoff` from a fresh clone into an empty build
+folder, and runs/release_8.rst records how far it has come.
+
+The figures below are of the RTL at 8aed42f. Release 1.1 is run release-3
+(runs/release_3.rst): one `make signoff` from a fresh clone of commit e689374,
+start to end, which ended **SIGNOFF PASS abacus_wss: 27 passed**, with 12 of
+the 13 steps of `make signoff` passing and the RC comparison failing on 5 of
+500 paths. Run release-7 (runs/release_7.rst, commit 358dbdb) later gave
+**SIGNOFF PASS abacus_wss: 27 passed** on its ECO database, in a second
+`signoff run` after a stale pending row was removed (runs/signoff.csv), with
+func setup at SS +7.3 ps, hold at FF +4.6 ps and clock slew at TT 34.5 ps.
+The runs between them are in runs/runs.rst.
 Figures that pass through the SRAMs, and power and IR drop, are estimates,
 because the macros have a typical timing view only.
 
@@ -90,32 +74,15 @@ because the macros have a typical timing view only.
 
 ## Status
 
-Release 1.1 is run release-3 at commit e689374: **SIGNOFF PASS** for
-`abacus_wss` from one `make signoff` on a clean checkout. Of its 13 steps of
-`make signoff`, 12 passed (the sign-off run, the Icarus check, the floorplan and
-scan targets, the scan shift simulation, the views and their check, the RC fit
-and the stage margins, each failing check also seen to fail on a bad input) and
-the RC comparison failed on 5 of 500 paths.
-
-The flow at commit 7cd7eed brings the hold cells under 3% (2.8% at global
-route) and two of the five RC-comparison paths inside 5%, but its full run,
-release-4, failed sign-off on clock slew at TT on one gated leaf, and that miss
-stood in signoff/pending until release-6 met it. Of
-release-4's 15 steps of `make signoff` (now with `hold-margins` and
-`hold-margins-fails`), 13 passed and the sign-off run and the RC comparison
-failed. The
-leaf fix (commit 50d8a26) then went into run release-5, which built the
-tree with its widest leaves halved and stopped in the ECO route before
-sign-off, and into run release-6, which repeated it (see Open). Commit
-7ab033d, after release-4, changes only the bench (the second random run starts
-from a random state with both resets together in the first clk_core cycle of
-clk_cfg); `signoff run --only lock,design,bench,coverage,mutants` passes on it
-(bench 16 of 16, coverage 3 of 3, mutants 28 of 30).
+Signed off: the RTL at 8aed42f, by release 1.1 (run release-3) and by run
+release-7's database. Not signed off: the current RTL (commit 21701e9),
+whose layout is run release-8.
 
 Closed:
 - Specification, plan, review table and both Murphi models (`make model`).
-- RTL freeze at commit 8aed42f. The outline is fixed in flow/config.mk and is a
-  locked goal (die area at most 30,320.5 um2).
+- RTL freeze at commit 8aed42f, and one change since at commit 21701e9, each
+  of its three defects with tests that fail before it. The outline is fixed
+  in flow/config.mk and is a locked goal (die area at most 30,320.5 um2).
 - The bench passes all 12 runs on RTL. Five of them (`test=cases`, the three
   reset runs and the second random run, seeds 21, 7, 8, 9 and 2) start from a
   random state, every flop and every SRAM word drawn from the run's seed, and
@@ -134,32 +101,28 @@ Closed:
   Icarus run, the floorplan and scan targets, the scan shift simulation, the RC
   comparison, the feed points, and the views check (`make views-check`,
   `make views-check-fails`).
+- Clock slew at TT: 34.5 ps against 60 in release-7, with each leaf buffer
+  of the clock tree held at the middle of its loads (runs/clock_leaf_1.rst).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 Open:
-- No run since release-3 has signed off. Release-5 stopped in the ECO route
-  on two M2 shorts, each between a net the ECO made and a held net that the
-  route could not move. The ECO route now tries again with the nets that
-  violations name routed again. Release-6 repeated release-5 exactly up to
-  the ECO's edits, and its second route attempt, run by hand with those four
-  nets, ended with 0 violations. `signoff run` on that database passed every
-  check but routing and clocks (runs/release_6.rst). Routing failed on one M3
-  corner spacing between a held net and a scan-enable net that the ECO routed
-  again (row in signoff/pending), which the ECO's detailed router did not
-  report. The router's own checker finds that marker on the ECO's routed
-  database, so the router ended its last pass with a violation it did not
-  count; the flow has no check of its own after the ECO route, and sign-off's
-  routing check is the only one that catches such a marker. Commit 358dbdb
-  stops routing scan-enable nets again with the ECO's nets (241 in
-  release-6), so the ECO routes 26 nets and exposes far fewer held ones.
-  Release-7 runs that commit from a clean checkout. One `make signoff` takes
-  about 7.5 hours on the slower machine.
-- Clock slew at TT is met on release-6's database (34.6 ps against 60, at
-  `u_dep.u_release.g_half[1].g_pool[3].payload[46]`), after 64.8 ps in
-  release-4. Each leaf buffer of the clock tree is moved to the middle of its
-  loads and held there through the stage's legalization (commit 50d8a26,
-  runs/clock_leaf_1.rst). The pending row is removed, but no sign-off run has
-  yet passed the check from a clean checkout.
+- Layout and sign-off of the current RTL (run release-8).
+- A set-up waits in the input buffer for as long as either completion link
+  holds a completion for its bank, so a steady completion stream to one bank
+  holds set-ups to that bank, and the beats behind them, for as long as it
+  lasts. The specification gives no bound for that wait. The dependency model
+  cannot show it, because its links hold one completion each.
+- The dependency model serves link 0 ahead of link 1 in every cycle, while
+  the RTL gives a link 1 completion that lost its bank to link 0 the bank in
+  the next cycle, so the model's bound on the wait at a link's head holds for
+  its own order only.
+- The full dependency model with set-up counts 1 and 2 does not finish within
+  the 300 s limit, so the model arms words with the largest count only.
+- Release-7's ECO route ended with 0 violations only on its second attempt.
+  Release-6's route left one M3 corner spacing that the detailed router did
+  not count, and the flow has no check of its own after the ECO route
+  (a window `check_drc` reports artefacts on gcell boundaries, and a
+  full-die check needs about 42 GB).
 - RC fit: 3 of the 500 worst paths lie outside 5% of extraction in release-4,
   the AXI ready outputs behind the reset gate, and 5 in release-6, with
   `cpl0_ready` and `cpl1_ready` back at +6.3% (row `rc_fit` in
@@ -169,7 +132,7 @@ Open:
   pin, which brought `cpl0_ready` and `cpl1_ready` inside (3 outside). The
   estimate overstates the wire capacitance of nets along the west die edge
   and the pin stubs of short nets, and no per-layer value can follow that.
-- Hold cells are 2.8% of the cells at global route in release-4, under the 3%
+- Hold cells are 2.7% of the cells at global route in release-7, under the 3%
   at which the block counts as unfinished, after hold repair by endpoint class
   (runs/hold_2.rst). Release 1.1 itself has 3.5%.
 - The ECO route can stop on DRT-1231 in any pass, on pins of nets it did not
@@ -192,10 +155,8 @@ Open:
   reason). The bench drives the nearest state, and the pool's unit test covers
   the case itself.
 - The steal and release latencies are exactly at their bound of 6 cycles.
-- CI runs the flow and the function checks side by side. It passed in 707 s
-  on the faster machine, and in 1,679 s on the last landing on the current
-  one, over its aim of 20 minutes; the flow through placement alone takes
-  about 20 minutes there.
+- CI runs the flow and the function checks side by side. It passed in 1,200 s
+  on the last landing before the RTL change, at its aim of 20 minutes.
 - The SRAM timing views are typical only, and sign-off derates them by 10%.
 
 ## Use
