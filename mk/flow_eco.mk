@@ -5,7 +5,9 @@ ECO_REPORT = $(ECO_REPORTS)/eco.rpt
 ECO_LOGS = $(subst /results/,/logs/,$(ECO_RESULTS))
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
-ECO_ROUTE_PASSES ?= 20
+# passes of one route attempt; release-7's first attempt kept the same 2 violations from its 3rd pass to its 20th,
+# and the next attempt, with their nets routed again, ended clean in 3
+ECO_ROUTE_PASSES ?= 10
 # routes of the ECO nets; each one stopped by DRT-1231 adds the pin's net to the next, and each one that leaves
 # violations adds the nets they name (release-5: two M2 shorts between new nets and held ones)
 ECO_ACCESS_ATTEMPTS ?= 12
