@@ -222,9 +222,13 @@ or a ``set_max_delay`` endpoint, so the launch clock's latency is part of
 every port path. The check fails when any ratio of estimated to extracted delay
 lies more than 5% from 1, or when fewer than 500 paths were compared.
 
-The figures in this section are those of the run named here. The current
-result is that of run release-3 (commit e689374), the run that signs off, and
-the comparison fails on five paths.
+The figures in this section are those of the run named here. The latest
+result is that of run release-8 (commit 21701e9), the layout of the current
+RTL, in which every one of the 500 paths lies inside 5% (ratio 0.9632 to
+1.0405, worst setup endpoints in the release queue's payload registers).
+Release-8 does not sign off (runs/release_8.rst). In release-3
+(commit e689374), the last run that signs off from one ``make signoff``, the
+comparison fails on five paths.
 
 .. list-table:: Comparison, run release-3 (commit e689374)
    :header-rows: 1
@@ -310,8 +314,11 @@ the largest error in their launch latency, is now driven by a strong buffer
 instead of the port's modelled ``BUFx2``. The three AXI ready paths stay
 outside (``axi_awready`` 1.0876, ``axi_wready`` 1.0865, ``axi_arready``
 1.0786). Their error is the wire capacitance of nets that run along the west
-die edge and the pin stubs of short nets, which no value per layer can follow,
-and they stay in signoff/pending under ``rc_fit``.
+die edge and the pin stubs of short nets, which no value per layer can follow.
+In release-8 they are not among the 500 worst setup paths (the 500th has
+76.3 ps of slack), and ``cpl0_ready`` lies inside at 1.0405, so the
+comparison passes there. The estimate's error on the AXI ready ports was not
+measured in that layout, where they have more slack.
 
 ``compare.py`` exits with status 1 for paths outside the tolerance and 2 for a
 missing or malformed table, so ``make rc-compare-fails`` can require the first.

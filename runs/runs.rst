@@ -249,3 +249,13 @@ class and a clock buffer at the ``clk_core`` pin through the same single
      - 0
      - not measured
      - release_7.rst
+   * - release-8
+     - 21701e9
+     - make signoff from a fresh clone of the RTL change (detailed route 92 min, 0 violations); ECO second attempt 0 violations; signoff run SIGNOFF FAIL only on rtl (registers of two arrays that synthesis merged into wider memory words); the other 14 steps passed, the RC comparison with 500 of 500 paths inside 5%
+     - +10.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 10,465
+     - release_8.rst
