@@ -54,6 +54,7 @@ module wss_dep_release
     logic [52:0]      payload;
     logic [POOLS-1:0] pool;
     logic [SLOTS-1:0] same_pool;
+    logic [SLOTS-1:0] age;
 
     assign write = allocate0[i] | allocate1[i];
 
@@ -84,13 +85,17 @@ module wss_dep_release
         slot_valid[i] <= 1'b0;
     end
 
-    // age: a new slot is younger than every slot held, and bank 0 goes first
+    // age: a new slot is younger than every slot held, and bank 0 goes first.
+    // Each slot keeps its own register, so that synthesis does not take the
+    // array for a memory and rename its flops by merged words.
     always_ff @(posedge clk) begin
       if (write)
-        older[i] <= slot_valid | (allocate1[i] ? allocate0 : '0);
+        age <= slot_valid | (allocate1[i] ? allocate0 : '0);
       else
-        older[i] <= older[i] & ~(allocate0 | allocate1);
+        age <= age & ~(allocate0 | allocate1);
     end
+
+    assign older[i] = age;
 
     for (genvar j = 0; j < SLOTS; j++) begin : g_compare
       assign same_pool[j] = slot_valid[j] & ((slot_pool[j] & pool) != '0);

@@ -40,17 +40,28 @@ module wss_steal
     assign count_of[p] = count[p];
   end
 
-  // snapshot of the counts, kept as the comparisons the victim choice needs
+  // snapshot of the counts, kept as the comparisons the victim choice needs.
+  // Each row has its own register, so that synthesis does not take the array
+  // for a memory and rename its flops by merged words.
   always_ff @(posedge clk) begin
     for (int v = 0; v < POOLS; v++) begin
       above[v] <= count_of[v] > steal_threshold;
+    end
+  end
+
+  for (genvar v = 0; v < POOLS; v++) begin : g_snapshot
+    logic [POOLS-1:0] row;
+
+    always_ff @(posedge clk) begin
       for (int u = 0; u < POOLS; u++) begin
         if (v < u)
-          at_least[v][u] <= count_of[v] >= count_of[u];
+          row[u] <= count_of[v] >= count_of[u];
         else
-          at_least[v][u] <= 1'b0;
+          row[u] <= 1'b0;
       end
     end
+
+    assign at_least[v] = row;
   end
 
   // ahead[v][u]: v is preferred to u, ties to the lower number
