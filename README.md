@@ -19,64 +19,70 @@ around the block in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The RTL was frozen at commit 8aed42f and has changed once since, at commit
-21701e9, for three defects that failing tests showed: a beat with two jobs
-for a pool with 255 or 256 words armed stopped the submission link, a stream
-of set-ups held a completion out, and a signed index kept releases from four
-pools under IEEE 1800 rules (runs/release_8.rst). The RTL, bench, unit tests,
+The RTL was frozen at commit 8aed42f. It changed at commit 21701e9 for three
+defects that failing tests showed (a beat with two jobs for a pool with 255
+or 256 words armed stopped the submission link, a stream of set-ups held a
+completion out, and a signed index kept releases from four pools under IEEE
+1800 rules), and at commit a0eae84 so that synthesis keeps the flops of
+two arrays under the RTL's names (runs/release_8.rst). The bench, unit tests,
 protocol models and `signoff run --only lock,design,bench,coverage,mutants`
 pass on it (bench 16 of 16, coverage 3 of 3, mutants 28 of 30).
 
-The current RTL is not yet laid out and signed off. Its layout, run
-release-8, is one `make signoff` from a fresh clone into an empty build
-folder, and runs/release_8.rst records how far it has come.
+The figures below are those of run release-8 (runs/release_8.rst), one
+`make signoff` from a fresh clone of the RTL at 21701e9 into an empty build
+folder. Its `signoff run` ended **SIGNOFF FAIL abacus_wss: 26 passed; failed:
+rtl**. The rtl check found 1,107 of 11,857 registers whose next states differ
+from the RTL, all behind two arrays whose flops synthesis renamed, while the
+ports, all 564 outputs, clocks, resets and macro inputs are proved equal and
+every other check passed. All 14 of the project's own steps of
+`make signoff` passed. The layout of commit a0eae84, run release-9, is to
+close that check.
 
-The figures below are of the RTL at 8aed42f. Release 1.1 is run release-3
-(runs/release_3.rst): one `make signoff` from a fresh clone of commit e689374,
-start to end, which ended **SIGNOFF PASS abacus_wss: 27 passed**, with 12 of
-the 13 steps of `make signoff` passing and the RC comparison failing on 5 of
-500 paths. Run release-7 (runs/release_7.rst, commit 358dbdb) later gave
-**SIGNOFF PASS abacus_wss: 27 passed** on its ECO database, in a second
-`signoff run` after a stale pending row was removed (runs/signoff.csv), with
-func setup at SS +7.3 ps, hold at FF +4.6 ps and clock slew at TT 34.5 ps.
-The runs between them are in runs/runs.rst.
+The last signed-off layouts are of the RTL at 8aed42f: release 1.1, run
+release-3 (runs/release_3.rst), one `make signoff` from a fresh clone of
+commit e689374 that ended **SIGNOFF PASS abacus_wss: 27 passed**, and run
+release-7 (runs/release_7.rst), whose ECO database gave
+**SIGNOFF PASS abacus_wss: 27 passed** in a second `signoff run`. All runs
+are in runs/runs.rst.
 Figures that pass through the SRAMs, and power and IR drop, are estimates,
 because the macros have a typical timing view only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | +15.5 ps at sign-off (+13.0 ps at global route) | release-3 |
-| Hold at FF | met, 8 ps uncertainty | +6.6 ps at sign-off (+14.9 ps at global route) | release-3 |
-| clk_cfg | 425 MHz, edge-aligned, synchronous | timed with clk_core in one SDC; mean arrivals at the port registers 386.6 and 421.8 ps at SS | release-3 |
-| Scan shift | 100 MHz | setup +4.61 ns and hold +6.6 ps in shift mode at sign-off; `make scan-sim` passes all 16 chains | release-3 |
-| Clock slew at TT | 60 ps (sign-off's ASAP7 bar) | 52.4 ps, clocks check passed (release-3); 64.8 ps on 5 sinks of one gated leaf (release-4); 34.6 ps with the leaf buffers at the middle of their loads, clocks check passed but for its stale pending row (release-6, commit 1542529) | release-3, release-4, release-6 |
-| Signal slew | Liberty limits (0.32 ns) | 307.4 ps worst; electrical check passed, 13 of 13 items | release-3 |
-| Clock insertion delay at SS | gated and free registers together | registers 414.4 to 462.6 ps (spread 48.2 ps) after the tree; gate branch means -9.2 to +13.6 ps from the free mean | release-3 |
-| Hold buffers | about 3% of cells at most | 2,021 cells, 2.8% of 72,508 at global route (2,536, 3.5%, in release-3) | release-4 |
-| Cell count | about 50,000, head-cache depth 8 to 16 | 56,674 logic cells at depth 8, buffers and ties aside; 73,025 at global route | trial-depth, release-3 |
+| clk_core setup at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | +10.5 ps at sign-off (+14.5 ps at global route) | release-8 |
+| Hold at FF | met, 8 ps uncertainty | +6.7 ps at sign-off (+10.0 ps at global route) | release-8 |
+| clk_cfg | 425 MHz, edge-aligned, synchronous | timed with clk_core in one SDC; mean arrivals at the port registers 349.6 (clk_core) and 373.6 ps (clk_cfg) at SS | release-8 |
+| Scan shift | 100 MHz | setup +4.58 ns and hold +6.7 ps in shift mode at sign-off; `make scan-sim` passes all 16 chains | release-8 |
+| Clock slew at TT | 60 ps (sign-off's ASAP7 bar) | 33.4 ps, clocks check passed | release-8 |
+| Signal slew | Liberty limits (0.32 ns) | 287.8 ps worst; electrical check passed, 13 of 13 items | release-8 |
+| Port register skew at SS | sign-off's bar, 58.8 ps on clk_core | 25.8 ps on clk_core (2,500 port registers), 4.1 ps on clk_cfg | release-8 |
+| Hold buffers | about 3% of cells at most | 1,899 cells, 2.6% of 72,762 at global route | release-8 |
+| Cell count | about 50,000, head-cache depth 8 to 16 | 56,820 logic cells at depth 8, buffers and ties aside; 72,762 at global route | release-8 |
 | Outline | 1.4:1, long edges north and south, fixed at RTL freeze | die 206.03 x 147.17 um (30,320.5 um2), core 200.39 x 142.83 um, fixed | flow-d8 |
-| Starting utilization | 52% | 52.1% at the floorplan; 58.6% at global route | flow-d8, release-3 |
-| Placement density | no crowded bins | densest 10 x 10 um bin 69.7%, none over 70% at global route | release-3 |
-| SLVT share | at most 28% of cells | 6.6% | release-3 |
-| Edges | submission and completion north, dispatch south in cluster order, AXI and scan west | held by `make flow-check` | flow-d8 |
-| Routing | no overflow before detailed route, no violation after | 0 overflow at global route; 0 violations after detailed route, 71 min on 12 threads | release-3 |
-| DRC, LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7 | release-3 |
-| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.37% VDD, 1.53% VSS (estimate) | release-3 |
-| Power on the workload | reported | 53.2 mW (estimate) | release-3 |
+| Starting utilization | 52% | 52.1% at the floorplan; 58.7% at global route | flow-d8, release-8 |
+| Placement density | no crowded bins | densest 10 x 10 um bin 67.1%, none over 70% at global route | release-8 |
+| SLVT share | at most 28% of cells | 6.3% | release-8 |
+| Edges | submission and completion north, dispatch south in cluster order, AXI and scan west | held by `make flow-check` | release-8 |
+| Routing | no overflow before detailed route, no violation after | 0 overflow at global route; 0 violations after detailed route (92 min on 12 threads) and after the ECO route | release-8 |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7 | release-8 |
+| RTL against the final netlist | matches (sign-off's rtl check) | not met: 1,107 of 11,857 registers' next states differ, outputs 564 of 564 proved equal (signoff/pending) | release-8 |
+| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.36% VDD, 1.52% VSS (estimate) | release-8 |
+| Power on the workload | reported | 53.0 mW (estimate) | release-8 |
 | Pool throughput | `pool_ops_per_kcycle` at least 1000 | 1000 | bench test=workload |
 | Steal latency | at most 6 cycles | 6 | bench test=workload |
 | Release latency | at most 6 cycles | 6 | bench test=workload |
-| Coverage | 90% of lines and branches | passed | release-3 |
-| Mutants | 26 of 30, 14 of 20 in control logic | passed (28 of 30, 20 of 20) | release-3 |
-| RC fit | global-route estimate of the 500 worst paths within 5% of extraction | 495 of 500 in release-3 (the 5 ready ports behind the reset gate, +6.0 to +7.3%); 497 of 500 in release-4 (the 3 AXI ready ports, +7.9 to +8.8%) (doc/rc_fit.rst) | release-3, release-4 |
-| Stage margins | set from the measured drop to the next stage | applied: 60 ps at placement with 60 more on clock-gate enables, 60 at the clock tree, 10 at global route; drops from the end of one stage to the start of the next stage's repair: placement to clock tree 74.9 ps, clock tree to global route 51.6 ps, global route to the routed and extracted database -2.1 ps | release-3 |
-| Scan chains | 16, none mixing domains, longest within 10% of its domain's mean | 15 of 784 or 785 on clk_core, 1 of 104 on clk_cfg, linked again leaf by leaf after the tree | release-3 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | release-8 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | release-8 |
+| RC fit | global-route estimate of the 500 worst paths within 5% of extraction | 500 of 500, ratio 0.9632 to 1.0405 (doc/rc_fit.rst) | release-8 |
+| Stage margins | set from the measured drop to the next stage | applied: 60 ps at placement with 60 more on clock-gate enables, 60 at the clock tree, 10 at global route; drops from the end of one stage to the start of the next stage's repair: placement to clock tree 144.2 ps, clock tree to global route 49.6 ps, global route to the routed and extracted database 16.7 ps | release-8 |
+| Scan chains | 16, none mixing domains, longest within 10% of its domain's mean | 15 of 784 or 785 on clk_core, 1 of 104 on clk_cfg, linked again leaf by leaf after the tree | release-8 |
 
 ## Status
 
 Signed off: the RTL at 8aed42f, by release 1.1 (run release-3) and by run
-release-7's database. Not signed off: the current RTL (commit 21701e9),
-whose layout is run release-8.
+release-7's database. Not signed off: the current RTL. Its nearest layout,
+release-8 of the RTL at 21701e9, fails only sign-off's rtl check (row in
+signoff/pending), and release-9 lays out the current RTL.
 
 Closed:
 - Specification, plan, review table and both Murphi models (`make model`).
@@ -101,12 +107,24 @@ Closed:
   Icarus run, the floorplan and scan targets, the scan shift simulation, the RC
   comparison, the feed points, and the views check (`make views-check`,
   `make views-check-fails`).
-- Clock slew at TT: 34.5 ps against 60 in release-7, with each leaf buffer
+- RC fit: all 500 worst paths within 5% of extraction in release-8
+  (doc/rc_fit.rst), after 3 to 5 ready outputs outside in release-1 to
+  release-7.
+- Clock slew at TT: 33.4 ps against 60 in release-8, with each leaf buffer
   of the clock tree held at the middle of its loads (runs/clock_leaf_1.rst).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 Open:
-- Layout and sign-off of the current RTL (run release-8).
+- Layout and sign-off of the current RTL (run release-9). In release-8 the
+  flow's synthesis took the unpacked arrays `older` (release queue) and
+  `at_least` (steal unit) for memories, merged their words and named the
+  flops by merged word and bit, so that sign-off's rtl check could not pair
+  them with the RTL's registers. Commit a0eae84 gives each slot and row a
+  register of its own, and its synthesis has no memory left and keeps the
+  names; that the rtl check then passes is not yet shown.
+- The placement-to-clock-tree drop was 144.2 ps in release-8, against the
+  60 ps placement margin set from release-3's 74.9 ps; the clock tree's
+  repair recovered it, but the margin is not set from this drop.
 - A set-up waits in the input buffer for as long as either completion link
   holds a completion for its bank, so a steady completion stream to one bank
   holds set-ups to that bank, and the beats behind them, for as long as it
@@ -118,21 +136,13 @@ Open:
   its own order only.
 - The full dependency model with set-up counts 1 and 2 does not finish within
   the 300 s limit, so the model arms words with the largest count only.
-- Release-7's ECO route ended with 0 violations only on its second attempt.
-  Release-6's route left one M3 corner spacing that the detailed router did
-  not count, and the flow has no check of its own after the ECO route
+- The ECO route ended with 0 violations only on its second attempt in
+  release-7 and release-8, each time after an M2 short between a new and a
+  held net. Release-6's route left one M3 corner spacing that the detailed
+  router did not count, and the flow has no check of its own after the ECO route
   (a window `check_drc` reports artefacts on gcell boundaries, and a
   full-die check needs about 42 GB).
-- RC fit: 3 of the 500 worst paths lie outside 5% of extraction in release-4,
-  the AXI ready outputs behind the reset gate, and 5 in release-6, with
-  `cpl0_ready` and `cpl1_ready` back at +6.3% (row `rc_fit` in
-  signoff/pending). Three attempts are recorded in doc/rc_fit.rst: the
-  per-layer fit (5 outside in release-1 to release-3), the fit made again on
-  release-3's own database (5 outside), and a clock buffer at the `clk_core`
-  pin, which brought `cpl0_ready` and `cpl1_ready` inside (3 outside). The
-  estimate overstates the wire capacitance of nets along the west die edge
-  and the pin stubs of short nets, and no per-layer value can follow that.
-- Hold cells are 2.7% of the cells at global route in release-7, under the 3%
+- Hold cells are 2.6% of the cells at global route in release-8, under the 3%
   at which the block counts as unfinished, after hold repair by endpoint class
   (runs/hold_2.rst). Release 1.1 itself has 3.5%.
 - The ECO route can stop on DRT-1231 in any pass, on pins of nets it did not
