@@ -80,6 +80,7 @@ module abacus_wss
   logic                   clear_done;
   logic [POOLS-1:0][8:0]  pool_load;
   logic [POOLS-1:0]       pool_bypass;
+  logic [POOLS-1:0]       pool_bypass_two;
   logic [POOLS-1:0]       push_valid;
   logic [POOLS-1:0][63:0] push_desc;
   logic [POOLS-1:0]       push_ready;
@@ -134,6 +135,7 @@ module abacus_wss
     .clear_done        (clear_done),
     .pool_load         (pool_load),
     .pool_bypass       (pool_bypass),
+    .pool_bypass_two   (pool_bypass_two),
     .push_valid        (push_valid),
     .push_desc         (push_desc),
     .push_ready        (push_ready),
@@ -196,6 +198,7 @@ module abacus_wss
       .allowance     (allowance[p]),
       .pool_load     (pool_load[p]),
       .pool_bypass   (pool_bypass[p]),
+      .pool_bypass_two (pool_bypass_two[p]),
       .count         (count[p]),
       .reservation   (reservation[p]),
       .empty         (empty[p]),

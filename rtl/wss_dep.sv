@@ -102,7 +102,13 @@ module wss_dep
   logic        setup_clk;
   logic        setup_stage_clk;
 
-  assign setup_ready = clear_done_q & ~rst;
+  // A set-up is not taken while a completion waits for its bank. The held
+  // set-up wins the bank, so a completion then waits at most one cycle.
+  logic setup_bank_busy;
+
+  assign setup_bank_busy = (head_valid[0] & (head_word[0][0] == setup_word[0]))
+                         | (head_valid[1] & (head_word[1][0] == setup_word[0]));
+  assign setup_ready     = clear_done_q & ~rst & ~setup_bank_busy;
   assign setup_take  = setup_valid & setup_ready;
 
   always_ff @(posedge clk) begin

@@ -149,8 +149,8 @@ module wss_dep_release
     always_comb begin
       grant = '0;
       for (int k = HALF - 1; k >= 0; k--) begin
-        if (half_request[2'(int'(turn) + k)])
-          grant = HALF'(1) << 2'(int'(turn) + k);
+        if (half_request[2'(turn + 2'(k))])
+          grant = HALF'(1) << 2'(turn + 2'(k));
       end
     end
 

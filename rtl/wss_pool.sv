@@ -24,6 +24,7 @@ module wss_pool #(
 
   output logic [8:0]  pool_load,
   output logic        pool_bypass,
+  output logic        pool_bypass_two,
   output logic [8:0]  count,
   output logic [8:0]  reservation,
   output logic        empty,
@@ -321,6 +322,7 @@ module wss_pool #(
       pop_return <= 1'b0;
       queue_credit <= 1'b1;
       pool_bypass <= 1'b1;
+      pool_bypass_two <= 1'b1;
       empty <= 1'b1;
     end else begin
       count <= count_next;
@@ -355,6 +357,7 @@ module wss_pool #(
       pop_return <= pop_ring;
       queue_credit <= ({1'b0, queue_fill_next} + {3'd0, pop_ring}) < 4'(wss_pkg::DISPATCH_QUEUE_DEPTH);
       pool_bypass <= count_zero_next & !pop_ring & (queue_fill_next < 3'(wss_pkg::DISPATCH_QUEUE_DEPTH));
+      pool_bypass_two <= count_zero_next & !pop_ring & (queue_fill_next < 3'(wss_pkg::DISPATCH_QUEUE_DEPTH - 1));
       empty <= count_zero_next & !pop_ring & (queue_fill_next == 3'd0);
     end
   end

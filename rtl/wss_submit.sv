@@ -10,6 +10,7 @@ module wss_submit
   input  logic                   clear_done,
   input  logic [POOLS-1:0][8:0]  pool_load,
   input  logic [POOLS-1:0]       pool_bypass,
+  input  logic [POOLS-1:0]       pool_bypass_two,
   output logic [POOLS-1:0]       push_valid,
   output logic [POOLS-1:0][63:0] push_desc,
   input  logic [POOLS-1:0]       push_ready,
@@ -115,6 +116,7 @@ module wss_submit
   logic [POOLS-1:0] room_one;
   logic [POOLS-1:0] room_two;
   logic [POOLS-1:0] bypass_free;
+  logic [POOLS-1:0] bypass_two_free;
   logic [POOLS-1:0] queue_one;
   logic [POOLS-1:0] queue_two;
   logic [1:0]       queued [POOLS];
@@ -126,12 +128,14 @@ module wss_submit
     assign room_one[p]    = taken < 10'd256;
     assign room_two[p]    = taken < 10'd255;
     assign bypass_free[p] = pool_bypass[p] & (queued[p] == 2'd0);
+    assign bypass_two_free[p] = pool_bypass_two[p] & (queued[p] == 2'd0);
     assign queue_one[p]   = queued[p] != 2'd2;
     assign queue_two[p]   = queued[p] == 2'd0;
   end
 
-  // A job bypasses the room rule only as the single job of its beat for an
-  // empty pool with nothing queued, so it lands in the dispatch queue.
+  // A job bypasses the room rule only for an empty pool with nothing queued
+  // and a dispatch queue entry free for each job of the beat in that pool, so
+  // it lands in the dispatch queue.
   logic lane0_ok;
   logic lane1_ok;
   logic setup_ok;
@@ -139,8 +143,8 @@ module wss_submit
 
   assign setup_pool = pool1;
 
-  assign lane0_ok = ~job0 | (queue_one[pool0] & (room_one[pool0] | (bypass_free[pool0] & ~same_pool)));
-  assign lane1_ok = ~job1 | (same_pool ? (queue_two[pool1] & room_two[pool1])
+  assign lane0_ok = ~job0 | (queue_one[pool0] & (room_one[pool0] | (same_pool ? bypass_two_free[pool0] : bypass_free[pool0])));
+  assign lane1_ok = ~job1 | (same_pool ? (queue_two[pool1] & (room_two[pool1] | bypass_two_free[pool1]))
                                        : (queue_one[pool1] & (room_one[pool1] | bypass_free[pool1])));
   assign setup_ok = ~setup_good | (setup_ready & room_one[setup_pool]);
   assign leave    = (buffer_count != 2'd0) & lane0_ok & lane1_ok & setup_ok;
