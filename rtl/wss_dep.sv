@@ -56,6 +56,7 @@ module wss_dep
   logic [7:0]  head_word [2];
   logic [7:0]  head_decrement [2];
   logic [2:0]  pending [2];
+  logic [1:0]  bank_held [2];
   logic [1:0]  format_error;
 
   wss_dep_link u_link0 (
@@ -72,6 +73,7 @@ module wss_dep
     .head_word      (head_word[0]),
     .head_decrement (head_decrement[0]),
     .pending        (pending[0]),
+    .bank_held      (bank_held[0]),
     .format_error   (format_error[0])
   );
 
@@ -89,6 +91,7 @@ module wss_dep
     .head_word      (head_word[1]),
     .head_decrement (head_decrement[1]),
     .pending        (pending[1]),
+    .bank_held      (bank_held[1]),
     .format_error   (format_error[1])
   );
 
@@ -102,12 +105,12 @@ module wss_dep
   logic        setup_clk;
   logic        setup_stage_clk;
 
-  // A set-up is not taken while a completion waits for its bank. The held
-  // set-up wins the bank, so a completion then waits at most one cycle.
+  // A set-up is not taken while either link holds a completion for its bank,
+  // in the port flops or the queue. The held set-up then starts before any
+  // completion can reach the bank, so a completion never waits for a set-up.
   logic setup_bank_busy;
 
-  assign setup_bank_busy = (head_valid[0] & (head_word[0][0] == setup_word[0]))
-                         | (head_valid[1] & (head_word[1][0] == setup_word[0]));
+  assign setup_bank_busy = bank_held[0][setup_word[0]] | bank_held[1][setup_word[0]];
   assign setup_ready     = clear_done_q & ~rst & ~setup_bank_busy;
   assign setup_take  = setup_valid & setup_ready;
 

@@ -12,6 +12,7 @@ module wss_dep_link (
   output logic [7:0]  head_word,
   output logic [7:0]  head_decrement,
   output logic [2:0]  pending,
+  output logic [1:0]  bank_held,
   output logic        format_error
 );
 
@@ -93,6 +94,17 @@ module wss_dep_link (
   assign head_word      = entry[0][15:8];
   assign head_decrement = entry[0][7:0];
   assign pending        = {1'b0, count} + {2'b00, capture_good};
+
+  // banks named by the completion in the port flops and those in the queue
+  always_comb begin
+    bank_held = '0;
+    if (capture_taken)
+      bank_held[capture_data[40]] = 1'b1;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (count > 2'(i))
+        bank_held[entry[i][8]] = 1'b1;
+    end
+  end
 
   // room for the word in the port flops and for transfers at the next two edges
   logic [2:0] skid_need;
