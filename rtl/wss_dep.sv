@@ -110,7 +110,7 @@ module wss_dep
   // completion can reach the bank, so a completion never waits for a set-up.
   logic setup_bank_busy;
 
-  assign setup_bank_busy = bank_held[0][setup_word[0]] | bank_held[1][setup_word[0]];
+  assign setup_bank_busy = setup_word[0] ? (bank_held[0][1] | bank_held[1][1]) : (bank_held[0][0] | bank_held[1][0]);
   assign setup_ready     = clear_done_q & ~rst & ~setup_bank_busy;
   assign setup_take  = setup_valid & setup_ready;
 
