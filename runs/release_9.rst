@@ -1,0 +1,36 @@
+Release-9
+=========
+
+``make signoff NUM_CORES=15`` from a fresh clone of commit 1170579 into an
+empty build folder, to lay out the RTL of commit a0eae84, whose synthesis
+keeps the flops of the release queue's age matrix and the steal unit's count
+comparisons under the RTL's names (runs/release_8.rst, Sign-off). It started
+at 18:48 UTC on 15 threads, against 12 in release-8, because no other run
+shared the machine.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Cells
+   * - Synthesis
+     -
+     -
+     - 56,602 (buffers and ties aside)
+   * - Placement
+     - +20.2
+     - -3.1
+     - 67,583
+
+Synthesis leaves no memory in the design, and the flops of the two arrays
+are named ``u_dep.u_release.g_slot[i].age[j]`` and
+``u_steal.g_snapshot[v].row[u]``.
+
+On the placed database, ``signoff run --early`` passes (placement, exceptions,
+constrained and sdc) and ``make flow-check`` passes every floorplan and scan
+target (clk_core 15 chains of at most 786 flops, clk_cfg one of 104).
