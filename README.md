@@ -32,7 +32,7 @@ The figures below are those of run release-8 (runs/release_8.rst), one
 `make signoff` from a fresh clone of the RTL at 21701e9 into an empty build
 folder. Its `signoff run` ended **SIGNOFF FAIL abacus_wss: 26 passed; failed:
 rtl**. The rtl check found 1,107 of 11,857 registers whose next states differ
-from the RTL, all behind two arrays whose flops synthesis renamed, while the
+from the RTL, behind two arrays whose flops synthesis renamed, while the
 ports, all 564 outputs, clocks, resets and macro inputs are proved equal and
 every other check passed. All 14 of the project's own steps of
 `make signoff` passed. The layout of commit a0eae84, run release-9, is to
