@@ -26,6 +26,14 @@ Stages
      - +20.2
      - -3.1
      - 67,583
+   * - Clock tree
+     - +42.9
+     - +7.9
+     - 72,244 (1,881 hold cells, 2.6%)
+   * - Global route
+     - +10.0
+     - +10.0
+     - 72,381 (2,013 hold cells, 2.8%)
 
 Synthesis leaves no memory in the design, and the flops of the two arrays
 are named ``u_dep.u_release.g_slot[i].age[j]`` and
@@ -34,3 +42,6 @@ are named ``u_dep.u_release.g_slot[i].age[j]`` and
 On the placed database, ``signoff run --early`` passes (placement, exceptions,
 constrained and sdc) and ``make flow-check`` passes every floorplan and scan
 target (clk_core 15 chains of at most 786 flops, clk_cfg one of 104).
+
+Global route ends with no overflow, and its densest 10 x 10 um bin is 69.1%,
+none over 70%. The detailed route started at about 19:14.
