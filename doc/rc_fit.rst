@@ -223,10 +223,11 @@ every port path. The check fails when any ratio of estimated to extracted delay
 lies more than 5% from 1, or when fewer than 500 paths were compared.
 
 The figures in this section are those of the run named here. The latest
-result is that of run release-8 (commit 21701e9), the layout of the current
-RTL, in which every one of the 500 paths lies inside 5% (ratio 0.9632 to
-1.0405, worst setup endpoints in the release queue's payload registers).
-Release-8 does not sign off (runs/release_8.rst). In release-3
+result is that of run release-9 (commit a0eae84), the signed-off layout of
+the current RTL, in which one of the 500 paths lies outside 5%
+(``g_pool[4].u_pool.load_partial[5]``, 1134.8 ps estimated against 1077.5 ps
+extracted, ratio 1.0532; range 0.9799 to 1.0532). In release-8 (commit
+21701e9) every one of the 500 lay inside (ratio 0.9632 to 1.0405). In release-3
 (commit e689374), the last run that signs off from one ``make signoff``, the
 comparison fails on five paths.
 

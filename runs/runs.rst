@@ -259,3 +259,13 @@ class and a clock buffer at the ``clk_core`` pin through the same single
      - 0
      - 10,465
      - release_8.rst
+   * - release-9
+     - a0eae84
+     - make signoff from a fresh clone of 1170579 on 15 threads (detailed route 75 min, 0 violations), no ECO edits; signoff run failed only on the stale rtl pending row, and after its removal signoff run on the same database ended SIGNOFF PASS, 27 passed; own checks 12 of 15, the RC comparison (1 of 500 outside, 1.0532) and the hold margins (15.44 ps against 15.0) failing
+     - +24.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 10,374
+     - release_9.rst

@@ -28,15 +28,18 @@ two arrays under the RTL's names (runs/release_8.rst). The bench, unit tests,
 protocol models and `signoff run --only lock,design,bench,coverage,mutants`
 pass on it (bench 16 of 16, coverage 3 of 3, mutants 28 of 30).
 
-The figures below are those of run release-8 (runs/release_8.rst), one
-`make signoff` from a fresh clone of the RTL at 21701e9 into an empty build
-folder. Its `signoff run` ended **SIGNOFF FAIL abacus_wss: 26 passed; failed:
-rtl**. The rtl check found 1,107 of 11,857 registers whose next states differ
-from the RTL, behind two arrays whose flops synthesis renamed, while the
-ports, all 564 outputs, clocks, resets and macro inputs are proved equal and
-every other check passed. All 14 of the project's own steps of
-`make signoff` passed. The layout of commit a0eae84, run release-9, is to
-close that check.
+The figures below are those of run release-9 (runs/release_9.rst), one
+`make signoff` from a fresh clone of commit 1170579 (RTL of a0eae84) into an
+empty build folder, on 15 threads in 2 h 17 min. Its first `signoff run`
+failed only on a pending row for the rtl check that nothing failed any more,
+and `signoff run` again on the same database, with the row removed (commit
+728ea62), ended **SIGNOFF PASS abacus_wss: 27 passed** (runs/signoff.csv).
+That database is signed off, but not by one `make signoff` start to end. Of
+the project's 14 own steps, 12 passed; the RC comparison (1 of 500 paths at
++5.3%) and the hold margins (one functional end 0.44 ps past its 15 ps
+margin) failed and stand in signoff/pending. Run release-8 (runs/release_8.rst),
+of the RTL at 21701e9, failed the rtl check because synthesis renamed the
+flops of two arrays.
 
 The last signed-off layouts are of the RTL at 8aed42f: release 1.1, run
 release-3 (runs/release_3.rst), one `make signoff` from a fresh clone of
@@ -49,40 +52,40 @@ because the macros have a typical timing view only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | +10.5 ps at sign-off (+14.5 ps at global route) | release-8 |
-| Hold at FF | met, 8 ps uncertainty | +6.7 ps at sign-off (+10.0 ps at global route) | release-8 |
-| clk_cfg | 425 MHz, edge-aligned, synchronous | timed with clk_core in one SDC; mean arrivals at the port registers 349.6 (clk_core) and 373.6 ps (clk_cfg) at SS | release-8 |
-| Scan shift | 100 MHz | setup +4.58 ns and hold +6.7 ps in shift mode at sign-off; `make scan-sim` passes all 16 chains | release-8 |
-| Clock slew at TT | 60 ps (sign-off's ASAP7 bar) | 33.4 ps, clocks check passed | release-8 |
-| Signal slew | Liberty limits (0.32 ns) | 287.8 ps worst; electrical check passed, 13 of 13 items | release-8 |
-| Port register skew at SS | sign-off's bar, 58.8 ps on clk_core | 25.8 ps on clk_core (2,500 port registers), 4.1 ps on clk_cfg | release-8 |
-| Hold buffers | about 3% of cells at most | 1,899 cells, 2.6% of 72,762 at global route | release-8 |
-| Cell count | about 50,000, head-cache depth 8 to 16 | 56,820 logic cells at depth 8, buffers and ties aside; 72,762 at global route | release-8 |
+| clk_core setup at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | +24.8 ps at sign-off (+10.0 ps at global route) | release-9 |
+| Hold at FF | met, 8 ps uncertainty | +6.1 ps at sign-off (+2.5 ps at SS; +10.0 ps at global route) | release-9 |
+| clk_cfg | 425 MHz, edge-aligned, synchronous | timed with clk_core in one SDC; mean arrivals at the port registers 341.2 (clk_core) and 378.7 ps (clk_cfg) at SS | release-9 |
+| Scan shift | 100 MHz | setup +4.59 ns and hold +2.5 ps in shift mode at sign-off; `make scan-sim` passes all 16 chains | release-9 |
+| Clock slew at TT | 60 ps (sign-off's ASAP7 bar) | 35.3 ps, clocks check passed | release-9 |
+| Signal slew | Liberty limits (0.32 ns) | 288.6 ps worst; electrical check passed, 13 of 13 items | release-9 |
+| Port register skew at SS | sign-off's bar, 58.8 ps on clk_core | 41.8 ps on clk_core (2,504 port registers), 3.5 ps on clk_cfg | release-9 |
+| Hold buffers | about 3% of cells at most | 2,013 cells, 2.8% of 72,381 at global route | release-9 |
+| Cell count | about 50,000, head-cache depth 8 to 16 | 56,602 logic cells at depth 8, buffers and ties aside; 72,381 at global route | release-9 |
 | Outline | 1.4:1, long edges north and south, fixed at RTL freeze | die 206.03 x 147.17 um (30,320.5 um2), core 200.39 x 142.83 um, fixed | flow-d8 |
-| Starting utilization | 52% | 52.1% at the floorplan; 58.7% at global route | flow-d8, release-8 |
-| Placement density | no crowded bins | densest 10 x 10 um bin 67.1%, none over 70% at global route | release-8 |
-| SLVT share | at most 28% of cells | 6.3% | release-8 |
-| Edges | submission and completion north, dispatch south in cluster order, AXI and scan west | held by `make flow-check` | release-8 |
-| Routing | no overflow before detailed route, no violation after | 0 overflow at global route; 0 violations after detailed route (92 min on 12 threads) and after the ECO route | release-8 |
-| DRC, LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7 | release-8 |
-| RTL against the final netlist | matches (sign-off's rtl check) | not met: 1,107 of 11,857 registers' next states differ, outputs 564 of 564 proved equal (signoff/pending) | release-8 |
-| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.36% VDD, 1.52% VSS (estimate) | release-8 |
-| Power on the workload | reported | 53.0 mW (estimate) | release-8 |
+| Starting utilization | 52% | 52.1% at the floorplan; 58.4% at sign-off | flow-d8, release-9 |
+| Placement density | no crowded bins | densest 10 x 10 um bin 69.1%, none over 70% at global route | release-9 |
+| SLVT share | at most 28% of cells | 6.8% at global route | release-9 |
+| Edges | submission and completion north, dispatch south in cluster order, AXI and scan west | held by `make flow-check` | release-9 |
+| Routing | no overflow before detailed route, no violation after | 0 overflow at global route; 0 violations after detailed route (75 min on 15 threads); no ECO edits | release-9 |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7 | release-9 |
+| RTL against the final netlist | matches (sign-off's rtl check) | passed; 52 of 37,174 points rest on random cycles | release-9 |
+| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.36% VDD, 1.52% VSS (estimate) | release-9 |
+| Power on the workload | reported | 52.6 mW (estimate) | release-9 |
 | Pool throughput | `pool_ops_per_kcycle` at least 1000 | 1000 | bench test=workload |
 | Steal latency | at most 6 cycles | 6 | bench test=workload |
 | Release latency | at most 6 cycles | 6 | bench test=workload |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | release-8 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | release-8 |
-| RC fit | global-route estimate of the 500 worst paths within 5% of extraction | 500 of 500, ratio 0.9632 to 1.0405 (doc/rc_fit.rst) | release-8 |
-| Stage margins | set from the measured drop to the next stage | applied: 60 ps at placement with 60 more on clock-gate enables, 60 at the clock tree, 10 at global route; drops from the end of one stage to the start of the next stage's repair: placement to clock tree 144.2 ps, clock tree to global route 49.6 ps, global route to the routed and extracted database 16.7 ps | release-8 |
-| Scan chains | 16, none mixing domains, longest within 10% of its domain's mean | 15 of 784 or 785 on clk_core, 1 of 104 on clk_cfg, linked again leaf by leaf after the tree | release-8 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | release-9 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | release-9 |
+| RC fit | global-route estimate of the 500 worst paths within 5% of extraction | not met: 499 of 500, ratio 0.9799 to 1.0532 (500 of 500 in release-8; doc/rc_fit.rst) | release-9 |
+| Stage margins | set from the measured drop to the next stage | applied: 60 ps at placement with 60 more on clock-gate enables, 60 at the clock tree, 10 at global route; drops from the end of one stage to the start of the next stage's repair: placement to clock tree 76.9 ps, clock tree to global route 37.4 ps, global route to the routed and extracted database -14.1 ps | release-9 |
+| Scan chains | 16, none mixing domains, longest within 10% of its domain's mean | 15 of 785 or 786 on clk_core, 1 of 104 on clk_cfg, linked again leaf by leaf after the tree | release-9 |
 
 ## Status
 
-Signed off: the RTL at 8aed42f, by release 1.1 (run release-3) and by run
-release-7's database. Not signed off: the current RTL. Its nearest layout,
-release-8 of the RTL at 21701e9, fails only sign-off's rtl check (row in
-signoff/pending), and release-9 lays out the current RTL.
+Signed off: the current RTL (commit a0eae84) by run release-9's database,
+in a second `signoff run` after a stale pending row was removed; the RTL at
+8aed42f by release 1.1 (run release-3) and by run release-7's database. Open
+on release-9: the RC comparison and the hold margins (signoff/pending).
 
 Closed:
 - Specification, plan, review table and both Murphi models (`make model`).
@@ -107,24 +110,23 @@ Closed:
   Icarus run, the floorplan and scan targets, the scan shift simulation, the RC
   comparison, the feed points, and the views check (`make views-check`,
   `make views-check-fails`).
-- RC fit: all 500 worst paths within 5% of extraction in release-8
-  (doc/rc_fit.rst), after 3 to 5 ready outputs outside in release-1 to
-  release-7.
 - Clock slew at TT: 33.4 ps against 60 in release-8, with each leaf buffer
   of the clock tree held at the middle of its loads (runs/clock_leaf_1.rst).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 Open:
-- Layout and sign-off of the current RTL (run release-9). In release-8 the
-  flow's synthesis took the unpacked arrays `older` (release queue) and
-  `at_least` (steal unit) for memories, merged their words and named the
-  flops by merged word and bit, so that sign-off's rtl check could not pair
-  them with the RTL's registers. Commit a0eae84 gives each slot and row a
-  register of its own, and its synthesis has no memory left and keeps the
-  names; that the rtl check then passes is not yet shown.
-- The placement-to-clock-tree drop was 144.2 ps in release-8, against the
-  60 ps placement margin set from release-3's 74.9 ps; the clock tree's
-  repair recovered it, but the margin is not set from this drop.
+- No run of the current RTL has signed off from one `make signoff` start to
+  end: release-9's first `signoff run` failed on the stale rtl row, which
+  was removed before the second.
+- RC fit: 1 of the 500 worst paths is outside 5% in release-9
+  (`g_pool[4].u_pool.load_partial[5]`, 1.0532), after 500 of 500 inside in
+  release-8 (row `rc_fit` in signoff/pending, doc/rc_fit.rst).
+- Hold margins: one functional end dropped 15.44 ps from the global-route
+  estimate to extraction at FF in release-9, against its 15 ps margin (row
+  `hold_margins`); sign-off hold at FF is +6.1 ps.
+- The placement-to-clock-tree drop was 144.2 ps in release-8 and 76.9 ps in
+  release-9, against the 60 ps placement margin set from release-3's
+  74.9 ps; the clock tree's repair recovered it each time.
 - A set-up waits in the input buffer for as long as either completion link
   holds a completion for its bank, so a steady completion stream to one bank
   holds set-ups to that bank, and the beats behind them, for as long as it
