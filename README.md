@@ -41,7 +41,7 @@ margin) failed and stand in signoff/pending. Run release-8 (runs/release_8.rst),
 of the RTL at 21701e9, failed the rtl check because synthesis renamed the
 flops of two arrays.
 
-The last signed-off layouts are of the RTL at 8aed42f: release 1.1, run
+The earlier signed-off layouts are of the RTL at 8aed42f: release 1.1, run
 release-3 (runs/release_3.rst), one `make signoff` from a fresh clone of
 commit e689374 that ended **SIGNOFF PASS abacus_wss: 27 passed**, and run
 release-7 (runs/release_7.rst), whose ECO database gave
