@@ -300,7 +300,7 @@ The block's supply straps are on M9, and the LEF obstructs M8 and M9 over the
 whole block apart from those straps and the pins, so a chip route over the block
 must stay off them.
 
-``make views`` writes the hand-off views into build/views/ from the signed-off
+``make views`` writes the hand-off views into build/views/ from the final
 database, which is the ECO stage's output (the variant ``eco`` of the flow).
 ``make views-check`` then holds every view to the RTL's 37 ports (902 bits),
 and ``make views-check-fails`` shows that it fails when a port is missing.

@@ -139,7 +139,8 @@ The round trip is therefore three cycles, and one pop a cycle needs three
 entries that are free or in flight.
 Ring pops are issued against free entries, counting reads in flight.
 The fourth entry absorbs the cycle of the registered ``disp_ready``, so a pool
-dispatches one job a cycle with ``disp_ready`` held high (review finding R1).
+dispatches one job a cycle with ``disp_ready`` held high while no thief is
+granted on it (review finding R1).
 The queue takes two writes in one cycle: the data of a ring read that returns,
 then a pop from the cache or a push that goes straight to the queue.
 The deque protocol model shows that the plan needs this, because the last ring
@@ -234,13 +235,13 @@ macros gives a core of about 28,700 um2 at 52%.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8aed42f, the last change under rtl/ and macros/.
-At that commit the benches reach the coverage bar of 90% of lines and
+The RTL was frozen at commit 8aed42f and has changed twice since: at 21701e9
+for three defects that failing tests showed (runs/release_8.rst), and at
+a0eae84 so that synthesis keeps the flops of two arrays under their RTL names.
+At the freeze the benches reach the coverage bar of 90% of lines and
 branches, and CI measures coverage on every landing from then on.
 A later RTL change names the report, review finding or failing test that calls
 for it.
-The RTL has changed once since, for three defects that failing tests showed
-(runs/release_8.rst), and the outline stays as fixed here.
 
 The outline is fixed from the frozen synthesized area: 8,741.7 um2 of cells
 (buffers included) and 6,179.7 um2 of macros, 14,921 um2 in all, over a core

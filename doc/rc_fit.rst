@@ -209,8 +209,8 @@ layer can't follow that.
    * - ``nets.tsv``
      - extracted totals and routing usage by net
 
-Comparison on the signed-off run
---------------------------------
+Comparison on the final run
+---------------------------
 
 ``make rc-compare`` times the routed database with its extracted SPEF at the
 slow corner, takes the 500 worst setup endpoints by slack, and times the same
@@ -223,13 +223,13 @@ every port path. The check fails when any ratio of estimated to extracted delay
 lies more than 5% from 1, or when fewer than 500 paths were compared.
 
 The figures in this section are those of the run named here. The latest
-result is that of run release-9 (commit a0eae84), the signed-off layout of
-the current RTL, in which one of the 500 paths lies outside 5%
+result is that of run release-9 (commit a0eae84), the layout of the
+current RTL, in which one of the 500 paths lies outside 5%
 (``g_pool[4].u_pool.load_partial[5]``, 1134.8 ps estimated against 1077.5 ps
 extracted, ratio 1.0532; range 0.9799 to 1.0532). In release-8 (commit
 21701e9) every one of the 500 lay inside (ratio 0.9632 to 1.0405). In release-3
-(commit e689374), the last run that signs off from one ``make signoff``, the
-comparison fails on five paths.
+(commit e689374), whose ``make signoff`` gave SIGNOFF PASS from start to end,
+the comparison fails on five paths.
 
 .. list-table:: Comparison, run release-3 (commit e689374)
    :header-rows: 1
@@ -617,7 +617,7 @@ at +17.4 ps against its 60 ps margin, and the drop to global route (51.6 ps)
 lies inside that margin. It is 20.8 ps more than in release-1 (30.8 ps), the
 run before hold repair took delay cells. The worst paths at the start of
 global-route repair end at the dispatch-data registers of pools 1 and 2, and
-the signed-off worst setup path (to ``g_pool[1].u_pool.u_queue.disp_data[57]``)
+the worst setup path at sign-off (to ``g_pool[1].u_pool.u_queue.disp_data[57]``)
 passes a hold cell, ``HB4xp67_ASAP7_75t_R``, that adds 197.5 ps at SS. Such a
 cell is slower than the placement estimate that hold repair checked its setup
 cost with. Global-route repair started from -34.2 ps and

@@ -33,19 +33,19 @@ The figures below are those of run release-9 (runs/release_9.rst), one
 empty build folder, on 15 threads in 2 h 17 min. Its first `signoff run`
 failed only on a pending row for the rtl check that nothing failed any more,
 and `signoff run` again on the same database, with the row removed (commit
-728ea62), ended **SIGNOFF PASS abacus_wss: 27 passed** (runs/signoff.csv).
-That database is signed off, but not by one `make signoff` start to end. Of
+728ea62), ended **SIGNOFF PASS abacus_wss: 27 passed** (runs/signoff.csv). Of
 the project's 14 own steps, 12 passed; the RC comparison (1 of 500 paths at
 +5.3%) and the hold margins (one functional end 0.44 ps past its 15 ps
 margin) failed and stand in signoff/pending. Run release-8 (runs/release_8.rst),
 of the RTL at 21701e9, failed the rtl check because synthesis renamed the
 flops of two arrays.
 
-The earlier signed-off layouts are of the RTL at 8aed42f: release 1.1, run
-release-3 (runs/release_3.rst), one `make signoff` from a fresh clone of
-commit e689374 that ended **SIGNOFF PASS abacus_wss: 27 passed**, and run
-release-7 (runs/release_7.rst), whose ECO database gave
-**SIGNOFF PASS abacus_wss: 27 passed** in a second `signoff run`. All runs
+The earlier layouts with SIGNOFF PASS are of the RTL at 8aed42f: release
+1.1, run release-3 (runs/release_3.rst), one `make signoff` from a fresh clone
+of commit e689374 that ended **SIGNOFF PASS abacus_wss: 27 passed** with its
+RC comparison failed, and run release-7 (runs/release_7.rst), whose ECO
+database gave **SIGNOFF PASS abacus_wss: 27 passed** in a second
+`signoff run`. All runs
 are in runs/runs.rst.
 Figures that pass through the SRAMs, and power and IR drop, are estimates,
 because the macros have a typical timing view only.
@@ -82,16 +82,16 @@ because the macros have a typical timing view only.
 
 ## Status
 
-Signed off: the current RTL (commit a0eae84) by run release-9's database,
-in a second `signoff run` after a stale pending row was removed; the RTL at
-8aed42f by release 1.1 (run release-3) and by run release-7's database. Open
-on release-9: the RC comparison and the hold margins (signoff/pending).
+Not signed off. Release-9's database, of the current RTL, gives SIGNOFF PASS
+(27 passed) in a second `signoff run`, but no `make signoff` has passed from
+start to end, and the RC comparison and the hold margins stand in
+signoff/pending.
 
 Closed:
 - Specification, plan, review table and both Murphi models (`make model`).
-- RTL freeze at commit 8aed42f, and one change since at commit 21701e9, each
-  of its three defects with tests that fail before it. The outline is fixed
-  in flow/config.mk and is a locked goal (die area at most 30,320.5 um2).
+- RTL freeze, with tests that fail before the fix for each of the three
+  defects fixed since. The outline is fixed in flow/config.mk and is a locked
+  goal (die area at most 30,320.5 um2).
 - The bench passes all 12 runs on RTL. Five of them (`test=cases`, the three
   reset runs and the second random run, seeds 21, 7, 8, 9 and 2) start from a
   random state, every flop and every SRAM word drawn from the run's seed, and
@@ -115,9 +115,6 @@ Closed:
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 Open:
-- No run of the current RTL has signed off from one `make signoff` start to
-  end: release-9's first `signoff run` failed on the stale rtl row, which
-  was removed before the second.
 - RC fit: 1 of the 500 worst paths is outside 5% in release-9
   (`g_pool[4].u_pool.load_partial[5]`, 1.0532), after 500 of 500 inside in
   release-8 (row `rc_fit` in signoff/pending, doc/rc_fit.rst).
