@@ -104,6 +104,7 @@ export PRE_CTS_TCL = $(WSS_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(WSS_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
 export WSS_HOLD_MARGIN_SCAN = 10
+export WSS_HOLD_MARGIN_SRAM = 22
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(WSS_FLOW)/route_pre.tcl

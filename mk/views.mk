@@ -175,7 +175,8 @@ HOLD_SLACK_MAX ?= 60
 HOLD_ORFS = $(VIEWS_ORFS) RUN_SCRIPT=$(abspath scripts/margins/hold_slack.tcl) RUN_LOG_NAME_STEM=hold_$(1) \
 	WSS_HOLD_SLACK_MAX=$(HOLD_SLACK_MAX)
 HOLD_MARGINS = python3 scripts/margins/hold_margins.py $(HOLD_WORK)/estimated.tsv $(HOLD_WORK)/extracted.tsv \
-	--functional-margin $(call flow_setting,HOLD_SLACK_MARGIN) --run $(MARGINS_RUN)
+	--functional-margin $(call flow_setting,HOLD_SLACK_MARGIN) --sram-margin $(call flow_setting,WSS_HOLD_MARGIN_SRAM) \
+	--run $(MARGINS_RUN)
 
 $(HOLD_WORK)/estimated.tsv: $(FLOW_RESULTS)/5_1_grt.odb flow/layer_rc_fit.tcl scripts/margins/hold_slack.tcl
 	@mkdir -p $(@D)

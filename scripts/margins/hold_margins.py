@@ -31,7 +31,11 @@ def read_table(path):
 
 
 def endpoint_class(name):
-    return "scan link" if name.endswith("/SI") else "functional"
+    if name.endswith("/SI"):
+        return "scan link"
+    if ".u_macro/" in name:
+        return "SRAM input"
+    return "functional"
 
 
 def percentile(values, share):
@@ -44,6 +48,7 @@ def main():
     parser.add_argument("extracted")
     parser.add_argument("--functional-margin", type=float, required=True)
     parser.add_argument("--scan-margin", type=float, required=True)
+    parser.add_argument("--sram-margin", type=float, required=True)
     parser.add_argument("--band", type=float, default=10.0)
     parser.add_argument("--run", required=True)
     parser.add_argument("--report", required=True)
@@ -51,7 +56,7 @@ def main():
 
     estimated = read_table(args.estimated)
     extracted = read_table(args.extracted)
-    margins = {"functional": args.functional_margin, "scan link": args.scan_margin}
+    margins = {"functional": args.functional_margin, "SRAM input": args.sram_margin, "scan link": args.scan_margin}
 
     # Ends that repair left within the band above their margin at global route, and their drop after extraction.
     # An end missing from the extracted table has more slack there than the table's limit, so it counts as no drop.

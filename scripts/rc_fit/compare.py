@@ -19,17 +19,17 @@ def read_paths(path):
     except OSError as error:
         fail(f"can't read {path}: {error}")
     with table:
-        if table.readline().rstrip("\n") != "endpoint\tslack\tdelay":
+        if table.readline().rstrip("\n") != "endpoint\tstartpoint\tslack\tdelay":
             fail(f"{path} has no header line")
         for number, line in enumerate(table, 2):
             fields = line.rstrip("\n").split("\t")
             try:
-                name, slack, delay = fields[0], float(fields[1]), float(fields[2])
+                name, start, slack, delay = fields[0], fields[1], float(fields[2]), float(fields[3])
             except (IndexError, ValueError):
                 fail(f"{path}:{number}: unparsed line")
-            if len(fields) != 3 or name in paths:
+            if len(fields) != 4 or name in paths:
                 fail(f"{path}:{number}: unparsed line")
-            paths[name] = (slack, delay)
+            paths[name] = (start, slack, delay)
             order.append(name)
     return paths, order
 
@@ -48,30 +48,33 @@ def main():
     missing = [name for name in order if name not in estimated]
     if missing:
         fail(f"{len(missing)} endpoints have no estimate, {missing[0]} first")
+    moved = [name for name in order if estimated[name][0] != extracted[name][0]]
+    if moved:
+        fail(f"{len(moved)} estimated paths start elsewhere than their extracted path, {moved[0]} first")
     if len(order) < arguments.paths:
         fail(f"{len(order)} paths compared, {arguments.paths} required")
 
     rows = []
     outside = 0
     for name in order[: arguments.paths]:
-        slack, reference = extracted[name]
-        _, estimate = estimated[name]
+        _, slack, reference = extracted[name]
+        _, _, estimate = estimated[name]
         if reference <= 0:
             fail(f"{name}: extracted path delay {reference * 1e12:.1f} ps is not positive")
         ratio = estimate / reference
         off = abs(ratio - 1) > arguments.tolerance
         outside += off
         rows.append(f"{name:<60} {slack * 1e12:9.1f} {reference * 1e12:9.1f} {estimate * 1e12:9.1f} "
-                    f"{ratio:7.4f}{'  outside' if off else ''}")
+                    f"{ratio:7.4f} {'outside' if off else 'inside':>7}  {extracted[name][0]}")
 
-    ratios = [estimated[name][1] / extracted[name][1] for name in order[: arguments.paths]]
+    ratios = [estimated[name][2] / extracted[name][2] for name in order[: arguments.paths]]
     summary = [
         f"paths compared {arguments.paths}",
         f"tolerance {arguments.tolerance:.1%}",
         f"ratio estimate/extracted min {min(ratios):.4f} max {max(ratios):.4f}",
         f"outside tolerance {outside}",
     ]
-    header = f"{'endpoint':<60} {'slack_ps':>9} {'extr_ps':>9} {'est_ps':>9} {'ratio':>7}"
+    header = f"{'endpoint':<60} {'slack_ps':>9} {'extr_ps':>9} {'est_ps':>9} {'ratio':>7} {'':>7}  startpoint"
     with open(arguments.report, "w") as report:
         report.write("\n".join(summary + ["", header] + rows) + "\n")
     print("\n".join(summary))

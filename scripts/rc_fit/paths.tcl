@@ -29,27 +29,33 @@ proc path_delay {end} {
   return [$end data_arrival_time]
 }
 
+proc pin_or_port {name} {
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  if {![llength $object]} {
+    error "rc_fit: $name is not in $::env(WSS_RC_ODB)"
+  }
+  return $object
+}
+
 set out [open $output w]
-puts $out "endpoint\tslack\tdelay"
+puts $out "endpoint\tstartpoint\tslack\tdelay"
 set written 0
 if {[info exists ::env(WSS_RC_ENDPOINTS)]} {
   set table [open $::env(WSS_RC_ENDPOINTS)]
   gets $table
   while {[gets $table line] >= 0} {
-    set name [lindex [split $line "\t"] 0]
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
-    }
-    if {![llength $pin]} {
-      error "rc_fit: endpoint $name is not in $::env(WSS_RC_ODB)"
-    }
-    set ends [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    lassign [split $line "\t"] name start
+    # the extracted path itself, from its own startpoint, not the endpoint's worst path under the estimate
+    set ends [find_timing_paths -from [pin_or_port $start] -to [pin_or_port $name] -path_delay max \
+      -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
-      error "rc_fit: no setup path to $name"
+      error "rc_fit: no setup path from $start to $name"
     }
     set end [lindex $ends 0]
-    puts $out [join [list $name [$end slack] [path_delay $end]] "\t"]
+    puts $out [join [list $name $start [$end slack] [path_delay $end]] "\t"]
     incr written
   }
   close $table
@@ -62,7 +68,8 @@ if {[info exists ::env(WSS_RC_ENDPOINTS)]} {
     set name [get_full_name [$end pin]]
     if {[dict exists $seen $name]} continue
     dict set seen $name 1
-    puts $out [join [list $name [$end slack] [path_delay $end]] "\t"]
+    set start [get_full_name [get_property $end startpoint]]
+    puts $out [join [list $name $start [$end slack] [path_delay $end]] "\t"]
     incr written
     if {$written == $count} break
   }
