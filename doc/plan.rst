@@ -387,42 +387,60 @@ Hold repair
 
 The flow repairs hold at FF after the clock tree and again after global
 routing, with a margin over the 8 ps uncertainty that depends on the kind of
-end. Functional ends (register D pins, SRAM inputs and ports) take 15 ps, and
-scan links (a register output to the next register's SI pin) take 10 ps. Each
-margin covers the largest drop of hold slack from the global-route estimate to
-extraction at FF among the ends that repair left within 10 ps of their margin.
+end. Register D pins and ports take 15 ps, SRAM inputs 22 ps and scan links
+(a register output to the next register's SI pin) 10 ps. Each margin covers
+the largest drop of hold slack from the global-route estimate to extraction at
+FF among the ends that repair left within 10 ps of their margin.
 ``make hold-margins`` measures it on every full run and fails when an end of
-either class dropped by more than its margin. The margins were set from run
-release-3, in which every end had been repaired to 15 ps.
+any class dropped by more than its margin.
 
-.. list-table:: Hold drop from global route to extraction at FF, run release-3 (commit e689374)
+.. list-table:: Hold drop from global route to extraction at FF, run release-9 (commit 1170579)
    :header-rows: 1
 
    * - Ends
-     - Margin (ps)
-     - Ends within 10 ps of the margin
+     - Margin in release-9 (ps)
+     - Margin now (ps)
+     - Ends counted
      - Median drop (ps)
      - 99th percentile (ps)
      - Largest (ps)
-   * - functional
+   * - register D pins and ports
      - 15
-     - 649
-     - 0.66
-     - 10.61
-     - 13.39
+     - 15
+     - 296
+     - 1.77
+     - 6.95
+     - 7.63
+   * - SRAM inputs
+     - 15
+     - 22
+     - 302
+     - 2.56
+     - 13.00
+     - 19.01
    * - scan links
      - 10
-     - 4,032
-     - 0.59
-     - 1.90
-     - 5.31
+     - 10
+     - 4,356
+     - 0.56
+     - 2.07
+     - 9.42
 
+The ends counted are those within 10 ps of the margin that applies now, on
+release-9's tables (runs/margins_1.rst).
 A scan link is a short wire between two registers of one clock leaf or of
 neighbouring leaves, without logic, so its estimate and its extraction agree
-closely. The functional ends include the SRAM inputs, whose clock pins hang on
-buffers of their own, and paths through the short nets that the estimate
-overstates. The repair first turns the SI checks off and repairs the
-functional ends to 15 ps, then repairs every end to 10 ps.
+closely. The SRAM inputs drop most. Their shortest paths start at the submission
+unit's registers at the north edge and cross to the macro row with little
+logic, and the estimate gives their long nets up to half again the extracted
+capacitance, so the data arrives 13 ps earlier once extracted while the two
+clock arrivals move together.
+repair_timing takes one margin, so the SRAM inputs get theirs from a hold
+uncertainty on the twelve macro clock pins during the first pass: a pin's
+uncertainty replaces the clock's for the checks at that pin, and 15 ps there
+gives 22 ps of margin at a repair margin of 15. The repair first turns the SI
+checks off and repairs the functional ends, then removes the pin uncertainty
+and repairs every end to 10 ps.
 
 Delay cells (``HB1xp67`` to ``HB4xp67`` of every flavour in use) are barred
 everywhere except in hold repair after the clock tree. The resizer takes the one with the most delay

@@ -213,23 +213,34 @@ Comparison on the final run
 ---------------------------
 
 ``make rc-compare`` times the routed database with its extracted SPEF at the
-slow corner, takes the 500 worst setup endpoints by slack, and times the same
-endpoints on the global-route database with ``estimate_parasitics
--global_routing`` and the fitted file. Both sessions read
-``constraints/func.sdc`` as the flow does. The path delay is the data arrival
-less the capture clock's latency at the register, or the data arrival at a port
-or a ``set_max_delay`` endpoint, so the launch clock's latency is part of
-every port path. The check fails when any ratio of estimated to extracted delay
-lies more than 5% from 1, or when fewer than 500 paths were compared.
+slow corner and takes the worst setup path to each of the 500 worst endpoints
+by slack. It then times the path between the same startpoint and endpoint on
+the global-route database with ``estimate_parasitics -global_routing`` and the
+fitted file. Both sessions read ``constraints/func.sdc`` as the flow does.
+The path delay is the data arrival less the capture clock's latency at the
+register, or the data arrival at a port or a ``set_max_delay`` endpoint, so
+the launch clock's latency is part of every port path. The check fails when
+any ratio of estimated to extracted delay lies more than 5% from 1, when an
+estimated path starts elsewhere than its extracted path, or when fewer than 500
+paths were compared.
 
-The figures in this section are those of the run named here. The latest
-result is that of run release-9 (commit a0eae84), the layout of the
-current RTL, in which one of the 500 paths lies outside 5%
-(``g_pool[4].u_pool.load_partial[5]``, 1134.8 ps estimated against 1077.5 ps
-extracted, ratio 1.0532; range 0.9799 to 1.0532). In release-8 (commit
-21701e9) every one of the 500 lay inside (ratio 0.9632 to 1.0405). In release-3
-(commit e689374), whose ``make signoff`` gave SIGNOFF PASS from start to end,
-the comparison fails on five paths.
+The startpoint is taken from the extracted path because the worst path to an
+endpoint need not be the same under the two parasitics. Clock reconvergence
+pessimism removal credits a path for the clock tree that its launch and capture
+registers share, so the path with the least slack is not always the longest.
+Timed to the endpoint alone, release-9's one miss
+(``g_pool[4].u_pool.load_partial[5]``, 1.0532) set an estimated path from
+``u_dep.u_link1.count[1]`` against an extracted one from
+``u_submit.head[126]``; the extracted path from ``u_dep.u_link1.count[1]``
+is 1097.8 ps long, against 1134.8 ps estimated (runs/margins_1.rst).
+
+The figures in this section are those of the run named here. On run
+release-9's databases (commit 1170579, RTL a0eae84), compared again path by
+path, every one of the 500 lies inside 5% (ratio 0.9868 to 1.0347; runs/margins_1.rst).
+In release-8 (commit 21701e9) every one of the 500 endpoints lay inside by the earlier
+comparison (ratio 0.9632 to 1.0405). In release-3 (commit e689374), whose
+``make signoff`` gave SIGNOFF PASS from start to end, the earlier comparison
+failed on five paths.
 
 .. list-table:: Comparison, run release-3 (commit e689374)
    :header-rows: 1
