@@ -113,6 +113,8 @@ Closed:
 - Clock slew at TT: 33.4 ps against 60 in release-8, with each leaf buffer
   of the clock tree held at the middle of its loads (runs/clock_leaf_1.rst).
 - The block is flat, so flat timing across a hierarchy does not apply.
+- CI runs the flow and the function checks side by side, and passed in 797 s
+  on the landing of commit ef1e408, within its aim of 20 minutes.
 
 Open:
 - RC fit: 1 of the 500 worst paths is outside 5% in release-9
@@ -164,8 +166,6 @@ Open:
   reason). The bench drives the nearest state, and the pool's unit test covers
   the case itself.
 - The steal and release latencies are exactly at their bound of 6 cycles.
-- CI runs the flow and the function checks side by side. It passed in 1,200 s
-  on the last landing before the RTL change, at its aim of 20 minutes.
 - The SRAM timing views are typical only, and sign-off derates them by 10%.
 
 ## Use
