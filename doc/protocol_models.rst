@@ -26,9 +26,10 @@ A run fails when the checker reports an error or runs past 300 seconds.
      - 2 words a bank, counts up to 2, skids of 2, release queue 2
      - 646,038
      - 5,426,370
-     - 134 s
+     - 198 s
 
-Run times include the liveness phase and were taken on three threads.
+Run times include the liveness phase. The deque model's was taken on three
+threads, the dependency model's on one.
 
 Deque controller
 ----------------
@@ -83,6 +84,12 @@ The model holds two banks of two counter words, a two-entry skid for each
 completion link behind a registered ``cpl_ready``, one read-modify-write stage
 in each bank with the forwarding register of the last write, the release queue
 and the set-up register.
+Each bank is arbitrated as in the RTL: the held set-up, then link 0, then
+link 1, except that a link 1 completion that lost its bank to link 0 goes
+first in the next cycle.
+That turn adds no states, because it follows from the skid heads and their
+wait counts, but it is set in reachable states (an invariant that it is never
+set fails after 2,176 states).
 The bank returns old data on a read at the edge of a write to the same address.
 A reference applies every operation to its word when the operation starts, in
 start order, and each operation carries its reference outcome to the write.
@@ -102,7 +109,7 @@ The checks are:
   is dropped;
 * a completion at the head of its skid loses its bank to the held set-up only
   in its first cycle there, and waits at most two cycles in a row, one for the
-  set-up and one for a completion from link 0;
+  set-up and one for a completion from the other link;
 * from every state the pipeline can drain, and both ready outputs can rise
   again, checked as liveness properties.
 
@@ -244,9 +251,4 @@ The RTL's dispatch queue takes both writes in that cycle instead (see the plan,
 Dispatch queue), which the model does not check.
 The RTL also serves a push and a pop of one pool in the same cycle, which the
 model does not.
-
-The dependency model serves link 0 ahead of link 1 in every cycle.
-The RTL gives a link 1 completion that lost its bank to link 0 the bank in the
-next cycle, and the bound on the wait at a skid head is checked only for the
-order of the model.
 

@@ -48,6 +48,7 @@ var
   queue: array [release_index_t] of word_t;
   queue_count: 0..RELEASE_DEPTH;
   setup_held: 0..WORDS;
+  link1_turn: array [bank_t] of boolean;
 
   -- reference and accounting
   reference: array [word_t] of count_t;
@@ -171,6 +172,9 @@ begin
   undefine queue;
   queue_count := 0;
   setup_held := 0;
+  for b: bank_t do
+    link1_turn[b] := false;
+  end;
   reservation := 0;
 end;
 
@@ -193,13 +197,21 @@ var
   needed: 0..2 * SKID_DEPTH + 6;
   moved: entry_t;
   next_ready: array [link_t] of boolean;
+  next_turn: array [bank_t] of boolean;
+  request: array [link_t] of array [bank_t] of boolean;
   setup_taken: boolean;
 begin
   -- set-up input, not taken while a link holds a completion for its bank
   setup_taken := setup_offer != 0 & !link_holds_bank(bank_of(setup_offer - 1));
 
-  -- bank arbitration: set-up, then link 0, then link 1
+  -- bank arbitration: set-up, then link 0, then link 1, except that a link 1
+  -- completion that lost its bank to link 0 goes first in the next cycle
   undefine next_stage;
+  for l: link_t do
+    for b: bank_t do
+      request[l][b] := skid_count[l] > 0 & bank_of(skid[l][0].word) = b;
+    end;
+  end;
   for b: bank_t do
     next_valid[b] := false;
   end;
@@ -222,17 +234,17 @@ begin
       end;
     else
       for l: link_t do
-        if !next_valid[b] & skid_count[l] > 0 then
-          if bank_of(skid[l][0].word) = b then
-            next_valid[b] := true;
-            next_stage[b].kind := OP_COMPLETION;
-            next_stage[b].word := skid[l][0].word;
-            next_stage[b].amount := skid[l][0].amount;
-            started[l] := true;
-          end;
+        if !next_valid[b] & request[l][b]
+           & !(l = 0 & request[1][b] & link1_turn[b]) then
+          next_valid[b] := true;
+          next_stage[b].kind := OP_COMPLETION;
+          next_stage[b].word := skid[l][0].word;
+          next_stage[b].amount := skid[l][0].amount;
+          started[l] := true;
         end;
       end;
     end;
+    next_turn[b] := request[1][b] & !started[1] & ((started[0] & request[0][b]) | link1_turn[b]);
     if next_valid[b] then
       next_stage[b].read_count := words[next_stage[b].word];
       start(next_stage[b]);
@@ -314,7 +326,7 @@ begin
   reservation := reservation - unreserves;
 
   -- A head waits at most one cycle for the held set-up and one more for a
-  -- link 0 completion to the same bank.
+  -- completion of the other link to the same bank.
   for l: link_t do
     if skid_count[l] > 0 & !started[l] then
       assert head_wait[l] < WAIT_LIMIT "completion waits too long for its bank";
@@ -369,6 +381,7 @@ begin
 
   stage := next_stage;
   stage_valid := next_valid;
+  link1_turn := next_turn;
 end;
 end;
 

@@ -131,10 +131,6 @@ Open:
   holds set-ups to that bank, and the beats behind them, for as long as it
   lasts. The specification gives no bound for that wait. The dependency model
   cannot show it, because its links hold one completion each.
-- The dependency model serves link 0 ahead of link 1 in every cycle, while
-  the RTL gives a link 1 completion that lost its bank to link 0 the bank in
-  the next cycle, so the model's bound on the wait at a link's head holds for
-  its own order only.
 - The full dependency model with set-up counts 1 and 2 does not finish within
   the 300 s limit, so the model arms words with the largest count only.
 - The ECO route ended with 0 violations only on its second attempt in
