@@ -26,10 +26,9 @@ A run fails when the checker reports an error or runs past 300 seconds.
      - 2 words a bank, counts up to 2, skids of 2, release queue 2
      - 646,038
      - 5,426,370
-     - 198 s
+     - 132 s
 
-Run times include the liveness phase. The deque model's was taken on three
-threads, the dependency model's on one.
+Run times include the liveness phase and were taken on three threads.
 
 Deque controller
 ----------------
