@@ -22,13 +22,10 @@ From commit 7cd7eed each clock pin drives a single buffer placed at the pin:
 the wire to the root of the tree near the middle of the core, and ``clk_cfg``
 the first of the ``BUFx4_ASAP7_75t_L`` buffers (``clk_cfg_delay_*``) that
 bring its arrival to clk_core's. The constraints take a ``BUFx2_ASAP7_75t_R`` as the chip's driver
-of every input, clocks included. Release 1.1 (run release-3), from which the
-figures below come, predates the ``clk_core`` pin buffer. There the pin drives
-about 100 um of wire to the root buffer of the tree. Run release-4, with the
-buffer, gave mean arrivals at SS of 353.6 ps (clk_core) and 375.6 ps (clk_cfg).
+of every input, clocks included.
 
 The block's clock trees give these mean arrivals at the registers, measured by
-sign-off on the routed database of run release-3 (estimates where a macro's
+sign-off on the routed database of run release-10 (estimates where a macro's
 typical-only view enters).
 The chip's clock unit must align the two clocks at the block's pins, since the
 trees are balanced to each other inside the block.
@@ -41,15 +38,15 @@ trees are balanced to each other inside the block.
      - TT
      - FF
    * - clk_core
-     - 386.6 ps
-     - 284.3 ps
-     - 228.8 ps
+     - 341.3 ps
+     - 259.1 ps
+     - 213.8 ps
    * - clk_cfg
-     - 421.8 ps
-     - 312.6 ps
-     - 248.0 ps
+     - 378.4 ps
+     - 280.2 ps
+     - 222.5 ps
 
-At SS the clk_cfg registers are clocked 35 ps after the clk_core mean, and the
+At SS the clk_cfg registers are clocked 37 ps after the clk_core mean, and the
 paths between the two clocks meet setup and hold with that offset.
 
 Resets
@@ -100,7 +97,7 @@ Port registers
 --------------
 
 The plan registers every port signal.
-The RTL frozen at 8aed42f meets that on the completion, submission data and
+The RTL meets that on the completion, submission data and
 dispatch links, but not on every port, as the table shows.
 The budgets above are timed and met on the ports as they are, so the chip
 must take the port delays as the only figure it can rely on, and must not
@@ -286,8 +283,9 @@ The feed points that sign-off uses are listed in signoff/abacus_wss.power.toml,
 16 um pads on the M9 straps, VSS offset from VDD by half a pitch.
 The 3% is the block's whole share, so a chip-level drop in the bumps and the
 package must be budgeted on top of it.
-Sign-off read a static drop of 1.53% on the routed database of release-3, with the SRAMs at 1.5 mW each; it is an estimate, because the
-macros' power comes from a typical view.
+Sign-off read a static drop of 1.37% on VDD and 1.52% on VSS on the routed
+database of release-10, with the SRAMs at 1.5 mW each. It is an estimate,
+because the macros' power comes from a typical view.
 
 Outline and views
 -----------------

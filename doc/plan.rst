@@ -427,7 +427,9 @@ any class dropped by more than its margin.
      - 9.42
 
 The ends counted are those within 10 ps of the margin that applies now, on
-release-9's tables (runs/margins_1.rst).
+release-9's tables (runs/margins_1.rst). In release-10, the first run with
+these margins, the largest drops were 11.21 ps at register D pins and ports,
+14.75 ps at SRAM inputs and 5.57 ps at scan links.
 A scan link is a short wire between two registers of one clock leaf or of
 neighbouring leaves, without logic, so its estimate and its extraction agree
 closely. The SRAM inputs drop most. Their shortest paths start at the submission

@@ -234,13 +234,13 @@ Timed to the endpoint alone, release-9's one miss
 ``u_submit.head[126]``; the extracted path from ``u_dep.u_link1.count[1]``
 is 1097.8 ps long, against 1134.8 ps estimated (runs/margins_1.rst).
 
-The figures in this section are those of the run named here. On run
-release-9's databases (commit 1170579, RTL a0eae84), compared again path by
-path, every one of the 500 lies inside 5% (ratio 0.9868 to 1.0347; runs/margins_1.rst).
-In release-8 (commit 21701e9) every one of the 500 endpoints lay inside by the earlier
-comparison (ratio 0.9632 to 1.0405). In release-3 (commit e689374), whose
-``make signoff`` gave SIGNOFF PASS from start to end, the earlier comparison
-failed on five paths.
+The figures in this section are those of the run named here. In run
+release-10 (commit a7a5669, RTL a0eae84), the last full run, every one of the
+500 paths lies inside 5% (ratio 0.9581 to 1.0331). Release-9's databases,
+compared again path by path, also give 500 of 500 (0.9868 to 1.0347;
+runs/margins_1.rst). In release-8 (commit 21701e9) every one of the 500
+endpoints lay inside by the earlier comparison (ratio 0.9632 to 1.0405). In
+release-3 (commit e689374) the earlier comparison failed on five paths.
 
 .. list-table:: Comparison, run release-3 (commit e689374)
    :header-rows: 1
@@ -591,51 +591,43 @@ with a margin that covers the drop in worst slack to the start of the next
 stage (see the plan, Stage margins). Sign-off itself carries only the SDC's
 35 ps setup and 8 ps hold uncertainty and the 5% OCV.
 
-.. list-table:: Margins used and drops, runs flow-d8 and route-b (no margins) and release-3 (commit e689374)
+.. list-table:: Margins used and drops, runs flow-d8 and route-b (no margins) and release-10 (commit a7a5669)
    :header-rows: 1
 
    * - Stage
      - Margin used (ps)
      - Drop measured without margins (ps)
-     - WNS at the stage's end in release-3 (ps)
-     - WNS at the start of the next stage's repair in release-3 (ps)
-     - Drop in release-3 (ps)
+     - WNS at the stage's end in release-10 (ps)
+     - WNS at the start of the next stage's repair in release-10 (ps)
+     - Drop in release-10 (ps)
    * - Placement
      - 60, and 120 on clock-gate enables
      - 121.3, almost all on clock-gate enables
-     - +20.0
-     - -54.9 (clock tree built)
-     - 74.9
+     - +20.2
+     - -56.7 (clock tree built)
+     - 76.9
    * - Clock tree
      - 60
      - 62.9
-     - +17.4
-     - -34.2 (global route)
-     - 51.6
+     - +42.0
+     - -32.5 (global route)
+     - 74.5
    * - Global route
      - 10
      - 10.0
-     - +13.0
-     - +15.1 (detailed route, extracted, before the ECO stage)
-     - -2.1
+     - +11.1
+     - +5.3 (detailed route, extracted, before the ECO stage)
+     - 5.8
 
 Each margin was set to the drop that it covers, rounded down to 10 ps, and the
-placement figure was split between the enables and the rest. In release-3 the
-placement repair could not reach its margin (it ended at +20.0 ps against 60),
-and the drop to the built tree was 74.9 ps, within the 120 ps given on the
-clock-gate enables but above the 60 ps on the rest. The clock-tree repair ended
-at +17.4 ps against its 60 ps margin, and the drop to global route (51.6 ps)
-lies inside that margin. It is 20.8 ps more than in release-1 (30.8 ps), the
-run before hold repair took delay cells. The worst paths at the start of
-global-route repair end at the dispatch-data registers of pools 1 and 2, and
-the worst setup path at sign-off (to ``g_pool[1].u_pool.u_queue.disp_data[57]``)
-passes a hold cell, ``HB4xp67_ASAP7_75t_R``, that adds 197.5 ps at SS. Such a
-cell is slower than the placement estimate that hold repair checked its setup
-cost with. Global-route repair started from -34.2 ps and
-closed at +13.0 ps. From global route to the extracted routed database the
-worst slack rose by 2.1 ps, where release-1 lost 13.8 ps, so the routed
-database kept +15.1 ps in the flow's report (+15.5 ps at sign-off). The
-margins stay as set, since each stage's repair, not the margin, is what ended
-short. ``make stage-margins`` gave these drops on this run.
+placement figure was split between the enables and the rest. The placement
+repair cannot reach its margin (it ends at +20.2 ps against 60), so the tree
+starts 56.7 ps short, and the clock-tree repair recovers it. The clock-tree
+drop of release-10 is one path, the dependency bank's write data
+(``u_dep.g_bank[1].u_bank.u_bank.u_macro/wdata_in[54]``), the worst path at
+both stages, which one resized gate closed at global route. It was 37.4 ps in
+release-9 and 51.6 ps in release-3. The global-route drop lies inside its
+margin, and the ECO database signs off at +6.0 ps. The margins stay as set,
+since each stage's repair recovered the drop before it.
 ``make stage-margins`` writes the table of a run from its stage reports and the
 ECO stage's extracted figure.

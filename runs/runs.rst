@@ -15,6 +15,9 @@ Release 1.1 is run release-3 (SIGNOFF PASS, commit e689374), a single
 outside 5% stay open. Run release-4 took the flow with hold repair by endpoint
 class and a clock buffer at the ``clk_core`` pin through the same single
 ``make signoff`` and ended SIGNOFF FAIL on clock slew at TT on one gated leaf.
+Release 1.2 is run release-10 (commit a7a5669, RTL a0eae84), the first single
+``make signoff`` from a clean checkout in which ``signoff run`` gave SIGNOFF
+PASS and every one of the project's own steps passed.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +272,13 @@ class and a clock buffer at the ``clk_core`` pin through the same single
      - 0
      - 10,374
      - release_9.rst
+   * - release-10
+     - a0eae84
+     - make signoff from a fresh clone of a7a5669 on 15 threads, SRAM inputs repaired to a hold margin of 22 ps (detailed route 78 min, 0 violations; ECO 7 slew buffers and 3 hold buffers, routed with 0 violations in the first attempt); signoff run SIGNOFF PASS, 27 passed, and all 15 steps passed, the RC comparison with 500 of 500 paths inside 5%
+     - +6.0
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 10,394
+     - release_10.rst
