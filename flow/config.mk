@@ -102,6 +102,8 @@ export WSS_GATE_BALANCE_TOLERANCE = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(WSS_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(WSS_FLOW)/cts_post.tcl
+# hold margins by class of end (register D pins and ports, scan links, SRAM inputs), each above the largest drop
+# from global route to extraction at FF (doc/plan.rst, Hold repair)
 export HOLD_SLACK_MARGIN = 15
 export WSS_HOLD_MARGIN_SCAN = 10
 export WSS_HOLD_MARGIN_SRAM = 22
