@@ -282,3 +282,13 @@ PASS and every one of the project's own steps passed.
      - 0
      - 10,394
      - release_10.rst
+   * - hold-3
+     - a0eae84
+     - clock tree, global route and detailed route from release-10's placement with hold margins of 13 ps (register ends) and 20 ps (SRAM inputs): hold cells 2,031 (2.8%) at global route against 2,188 (3.02%); extracted hold drops 8.80, 14.01 and 8.43 ps, under the margins; no ECO or sign-off
+     - +11.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not measured
+     - hold_3.rst

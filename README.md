@@ -112,6 +112,9 @@ Open:
 - Hold cells are 3.02% of the cells at global route in release-10 (2,188 of
   72,556), just above the 3% at which the block counts as unfinished. The
   22 ps margin on SRAM inputs added 175 of them against release-9 (2.8%).
+  Trial hold-3 (runs/hold_3.rst), with margins of 13 and 20 ps on register
+  ends and SRAM inputs, gave 2.8% and extracted drops under those margins,
+  but without an ECO or sign-off run, so the flow keeps 15 and 22 ps.
 - The placement repair ends short of its 60 ps margin (+20.2 ps), and the
   drop to the built tree was 76.9 ps in release-9 and release-10. The
   clock-tree stage dropped 74.5 ps against its 60 ps margin in release-10
