@@ -32,8 +32,10 @@ The figures below are those of run release-10 (runs/release_10.rst), one
 `make signoff` from a fresh clone of commit a7a5669 (RTL of a0eae84) into an
 empty build folder, on 15 threads in 3 h 13 min. Its `signoff run` ended
 **SIGNOFF PASS abacus_wss: 27 passed** (runs/signoff.csv), and all 15 steps
-of `make signoff` passed, the project's own checks among them. All runs are in
-runs/runs.rst.
+of `make signoff` passed, the project's own checks among them. The commits
+after a7a5669 change only documents, run records, the layout picture, the
+dependency model, signoff/pending, runs/signoff.csv and a comment in
+flow/config.mk. All runs are in runs/runs.rst.
 Figures that pass through the SRAMs, and power and IR drop, are estimates,
 because the macros have a typical timing view only.
 
